@@ -126,7 +126,8 @@ Solve. All divisions below round toward minus infinity, and the sums are exact i
 
    o = floor((Sy x 2^14 - g x Sx) / (N x 2^14)), saturated to -2^18 .. 2^18 - 1
 
-The fit is degenerate when N = 0, den = 0, num <= 0 or g < G_MIN, with G_MIN = 1,024 (1/16). The relative
+The fit is degenerate when N = 0, den = 0, num <= 0 or g < G_MIN, with G_MIN = 1,024 (1/16). For N = 0, den = 0
+or num <= 0 the solve stops early and g and o are reported as 0. For g < G_MIN they are reported as computed. The relative
 correction for the stitch pass is, for a fit that is not degenerate,
 
    g_rel = min(65535, floor(g x 2^14 / g_prev))

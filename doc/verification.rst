@@ -1,0 +1,214 @@
+Verification
+============
+
+Reference model and vectors
+---------------------------
+
+The reference model is ``model/roi_model.py``, written from the interface specification alone and bit-exact
+with it. It takes the register writes and the two input streams of a test case and gives every output beat, the
+``FIT``, ``OFFSET`` and ``SHIFT`` values of each solve, the ``dma_shift`` of each frame and the ``FRAMES`` and
+``ERRORS`` counts. The generator ``model/generate.py`` builds those streams from the case definitions in
+``tests/cases/`` and writes the vector files that the testbench reads.
+
+Model
+~~~~~
+
+The model follows the block frame by frame, in the order of the specification's Frame format and Normal
+operation sections:
+
+* the configuration snapshot with the register field widths and limits, and the full-field ``TOGGLE`` rule
+* the search over the 289 candidates, with ties to the lowest candidate number and the ambiguity rule
+* the fit sums at each tile's own vector, the per-component median over the tiles that are not ambiguous, and
+  the previous median when none is left
+* the solve of g and o, the degenerate rule with G_MIN, and g_rel and o_rel with their saturation
+* every pixel of the stitch pass, and the stored values and counters at completion
+
+All arithmetic uses exact integers. Every division of the specification is a floor division (Python ``//`` on
+integers and NumPy ``//`` on ``int64`` arrays), so it rounds toward minus infinity for negative operands too.
+
+The model reads the streams as the block does. Frames are found by the live ``tuser``, beats are placed by count
+from the frame's snapshot, and a live ``tuser`` before the frame's last live stitch beat abandons the frame. The
+stitch pass of an abandoned frame gives one output beat for each live stitch beat that was sent. Stream errors are
+counted on every beat that the frame takes, against the line lengths of each pass.
+
+``frame_cycles`` gives the specification's estimate of a frame's length with every stream ready. For the
+workload frame (256 x 256, four tiles) it is 87,980 cycles.
+
+Where the specification leaves a choice, the model takes the following one:
+
+* For num < 0 or den = 0 the generator refuses the case, so that every case has a defined quotient. The
+  specification reports g = 0 and o = 0 for these fits and for num = 0, which ``fit_extreme`` reaches.
+* The offset o never reaches its saturation limits, because g is at most 65,535 and the mean reference pixel at
+  most 65,535, which bounds o to -262,137 .. 65,535. The saturation of o_rel is reached.
+* Beats that the block discards are not checked for ``tlast`` or ``tuser``. These are live beats before a frame's
+  ``tuser``, reference beats before a frame's reference ``tuser``, and beats left over from an abandoned frame.
+  The generator sends such beats with ``tlast`` and ``tuser`` low, and the reference beats of abandoned frames in
+  their proper places, so that neither reading changes the count.
+* The core compares ``TOGGLE`` at every snapshot, also for a frame that is later abandoned. The full-field values
+  set at that snapshot therefore remain after the abandon.
+* After an abandoned frame the previous output is the output of the last completed frame. The next frame's shift is
+  measured from that frame's median, so the DMA moves that output.
+
+Case definitions
+~~~~~~~~~~~~~~~~
+
+Each case is one JSON file in ``tests/cases/``, named after the testbench run that uses it. The top level gives the
+frame 0 configuration, the tile positions, the first scene and the testbench settings. Each entry of ``frames``
+describes one frame and may change the configuration before it.
+
+================ ==========================================================================================
+Key              Meaning
+================ ==========================================================================================
+width, height    frame size, written to ``FRAME_SIZE``
+tile_count       ``TILE_COUNT``
+roi              ``[X0, X1, Y0, Y1]``, written to ``ROI_X`` and ``ROI_Y``
+dose_gain        ``DOSE_GAIN`` (Q4.12)
+alpha            ``BLEND.ALPHA`` (Q1.8)
+seam_shift       ``BLEND.SEAM_SHIFT``
+registers        raw writes ``[address, value]``, numbers or hex strings, made after the fields above
+tiles            positions ``[x, y]`` of each tile's pixel (0, 0), of which a frame uses the first T
+scene            ``seed``, ``kind`` (``texture`` or ``extreme``), ``low`` and ``high`` pixel values, ``flat``
+                 and ``saturated`` tile lists, ``flat_value``, and ``match_motion`` for extreme scenes
+noise            amplitude of the uniform noise added to live pixels (default 16)
+seed             seed of the per-frame noise and stray beats
+knobs            ``stall_live``, ``stall_ref``, ``stall_cmp``, ``reset_kind``, ``reset_cycle`` (testbench only)
+frames           list of frames with the keys below
+================ ==========================================================================================
+
+================ ==========================================================================================
+Frame key        Meaning
+================ ==========================================================================================
+full_field       write 1 to ``FULL_FIELD`` before the frame
+scene            a new full-field frame from this scene description
+config           configuration fields changed before the frame
+registers        raw writes before the frame
+brightness       live gain over the full-field frame
+offset           live offset added after the gain
+motion           ``[dx, dy]``, live pixel (x, y) shows scene pixel (x + dx, y + dy)
+tile_motion      per-tile motion inside the tile's 32 x 32 block, keyed by tile number
+stray_live       live beats without ``tuser`` sent before the frame
+stray_ref        reference beats sent before the frame's reference ``tuser``
+errors           single faults: ``stream`` (live, ref), ``pass`` (tile, stitch), ``beat``, ``flag`` (last, user)
+extra_last       ``tlast`` set on ``count`` beats of one stream and pass that end no line
+abandon          ``phase`` (load, search, rescan, solve, stitch), ``beat``, ``at``, ``leftover``
+expect           properties that the generated frame must show, checked by the generator
+================ ==========================================================================================
+
+A scene is a random texture on a canvas 24 pixels larger than the frame on each side. The full-field frame is the
+canvas's centre, and a window beyond the frame's edge repeats the edge pixels. Live pixels inside the region of
+interest are the scene moved by the motion, times the brightness, plus the offset and the noise. Outside it they
+are divided by the dose ratio ``DOSE_GAIN / 4096``. Flat and saturated tiles have a uniform or full-scale scene
+around them and a uniform or full-scale live block. An extreme scene has its texture between 55,000 and 64,000 and
+raises each tile's window to 65,535 outside the block that the live tile matches. Every live pixel is then below
+its reference, and the bright border keeps that block the unique lowest SAD.
+
+The stitch pass's reference stream is built as the DMA builds it. It is the model's output of the last completed
+frame moved by the frame's shift with edge repeat, or the full-field frame itself when no frame has completed since
+the stored values were last set to their full-field values.
+
+Generator and vector files
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The vectors are made from the repository root with::
+
+    python3 model/generate.py --out build/vectors [case ...]
+
+Without case names it makes every case in ``tests/cases/``. The option ``--frames`` lists each frame's vectors,
+median, g, o, g_rel, o_rel and shift. For each case the generator writes ``build/vectors/<case>/`` with the files
+below. Every file starts with a line that holds the number of entries that follow. All numbers are hex, one entry
+a line, zero-padded to the entry width.
+
+============ ======= ==================================================================================
+File         Bits    Entry
+============ ======= ==================================================================================
+writes.hex   48      ``{frame_index[7:0], address[7:0], value[31:0]}``, made before that frame is offered
+live.hex     36      ``{kind[1:0], user, last, data[31:0]}``
+ref.hex      36      as ``live.hex``
+expect.hex   34      ``{user, last, data[31:0]}``, output beats of every frame that reaches its stitch pass
+frames.hex   128     ``{flags, fit, offset, shift}`` per frame, then ``{32'hFFFFFFFF, FRAMES, ERRORS, 32'h0}``
+knobs.hex    64      ``{stall_live[7:0], stall_ref[7:0], stall_cmp[7:0], reset_kind[7:0], reset_cycle[31:0]}``
+abandons.hex 48      ``{frame_index[7:0], phase[7:0], at[31:0]}`` per abandoned frame
+============ ======= ==================================================================================
+
+The beat kind is 0 for a tile-pass beat and 1 for a stitch-pass beat. Kind 2 marks a beat that the block accepts
+and discards, a stray beat before a frame's ``tuser`` or reference ``tuser`` or a reference beat left over from an
+abandoned frame. Kind 3 marks the last live beat of a frame that is abandoned. The next live beat is the next
+frame's ``tuser`` beat. In ``frames.hex`` flag bit 0 marks an abandoned frame and bit 1 a completed one. Its fit,
+offset and shift are the register values after the frame's solve, and the ``dma_shift`` pulse of a completed frame
+carries ``SHIFT[21:16]`` and ``SHIFT[29:24]``. The expected beats of a frame abandoned in its stitch pass are the
+beats for the live stitch beats that were sent, and the block delivers a prefix of them.
+
+A live beat cannot be accepted during the rescan and solve of the last tile, so a tuser offered at once after the
+kind 3 beat cannot reach those phases. For each abandoned frame ``abandons.hex`` therefore gives the phase
+(0 load, 1 search, 2 rescan, 3 solve, 4 stitch) and the earliest cycle, counted from the acceptance of the frame's
+``tuser`` beat, at which the next ``tuser`` is offered. It is 0 for the load and stitch phases. For the other
+phases it is placed from the cycle estimate, in the middle of the first search, in the middle of the last rescan
+and 40 cycles into the solve. The reference ``tuser`` of a frame must be accepted before the frame is abandoned,
+or the next frame would take it for its own.
+
+Before it writes a case the generator checks the following, and stops with a message when one fails:
+
+* every tile lies inside the region of interest
+* a tile is ambiguous exactly when its scene makes it flat or saturated
+* each ``expect`` entry holds (vectors, median, shift, degenerate, g, o and o_rel ranges, clamped g_rel, saturated
+  o_rel)
+* a second, independent pass of the model over the finished streams gives the same outputs and fits as the
+  frame-by-frame build
+* every file fits the testbench's arrays of 2^18 entries
+
+Generating all cases takes about 2 seconds and writes 4.7 MB.
+
+Cases
+~~~~~
+
+The cycle figures are the estimate for always-ready streams, summed over the frames of the case. An abandoned
+frame counts up to its abandon point.
+
+============= ====== ========= ========= ======== ======== ======== ==================================================
+Case          Frames Abandoned Live      Ref      Expected Cycles   Content
+============= ====== ========= ========= ======== ======== ======== ==================================================
+workload      1      0         34,816    37,376   32,768   87,980   256 x 256, four tiles, reset configuration
+steady        4      0         14,336    16,896   12,288   73,392   steady scene 10% brighter, shift (3, -2), one tile
+fit_cases     3      0         50,688    66,048   38,400   363,780  odd and even dx, a 9-row motion, two saturated
+                                                                    tiles among four, sixteen tiles
+fit_extreme   6      0         15,360    19,200   12,288   103,944  o near -70,000, clamped g_rel, saturated o_rel,
+                                                                    uniform and nearly uniform live tile
+stalls        2      0         10,240    12,800   8,192    65,368   three tiles, then one tile after a register change
+resets        3      0         7,680     9,600    6,144    51,972   fits equal to the full-field values
+early_sof     7      5         8,370     13,169   5,097    88,670   abandons in every phase between complete frames
+stream_errors 2      0         5,127     6,404    4,096    34,648   12 misplaced ``tlast`` and reference ``tuser``
+ring          2      0         3,072     4,352    2,048    32,600   register limits, error counter at 255
+============= ====== ========= ========= ======== ======== ======== ==================================================
+
+Notes on the cases:
+
+* ``steady`` covers design review finding DR-2. Its shift is 0 and g_rel within one count of 16,384 after the first
+  frame.
+* In ``fit_cases`` frame 0 has tiles with dx = -7 and dx = 4 (DR-8). Tile 2 moves by (-8, +9), which is candidate
+  289, one row beyond the search range (DR-9). Its model vector lies inside the range and has no relation to the
+  motion. Frame 1 has two saturated tiles among four, so the median comes from two tiles and takes its dx and dy
+  from different tiles. Frame 2 has sixteen tiles with spread vectors and, with the two saturated tiles left out,
+  a median from fourteen.
+* In ``fit_extreme`` frame 0 gives g = 24,577 and o = -70,005 (DR-10). Frame 2 clamps g_rel at 65,535 and saturates
+  o_rel at -262,144. After a new full-field mark frame 3 has a uniform live tile (num = 0, g = 0), frame 4 a nearly
+  uniform one with g = 511, and frame 5 one with g = 1,148, which is not degenerate.
+* In ``resets`` every fit gives exactly g = 16,384, o = 0 and median (0, 0). Each frame's outputs depend on its own
+  streams only, whichever reset or full-field mark came before.
+* In ``early_sof`` frame 1's ``tuser`` follows frame 0's last stitch beat at once and waits for frame 0 to complete.
+  Frames 1 to 5 are abandoned in the load, search, rescan, solve and stitch phases with a different motion. Frame 6
+  repeats frame 0's motion and must show shift 0, because the abandoned frames stored nothing.
+* ``ring`` writes every configuration register with its unused bits set, ``TILE_COUNT`` = 0, ``ALPHA`` = 511 and
+  ``SEAM_SHIFT`` = 7, and writes to read-only and unused addresses. Frame 0 sets ``tlast`` on 300 beats. Frame 1 flips
+  ``TOGGLE`` twice, which is no full-field mark, so its shift is 0.
+
+The ``knobs`` of each case are placeholders until the test plan fixes their meaning.
+
+Model tests
+~~~~~~~~~~~
+
+``model/test_roi_model.py`` checks the model's arithmetic against values worked by hand: the floor division of o,
+o_rel, blend and the seam ramp for negative operands, the saturation of g, g_rel, o_rel, eq and pred, the extreme
+fit with o = -70,000 and its ``OFFSET`` encoding, the degenerate fits, the search tie and ambiguity rules, the median,
+the register limits, the ``TOGGLE`` rule, stream error counting and an abandoned frame. They run with
+``python3 -m pytest model``, which needs the ``pytest`` package. We saw the tests fail once on a wrong expected
+offset and once on a model that truncated toward zero.

@@ -1,0 +1,274 @@
+import numpy as np
+import pytest
+
+import roi_model as model
+from roi_model import Config, Sums, Search
+
+
+def small_config(**changes):
+    settings = dict(
+        width=64, height=32, tile_count=1, x0=10, x1=20, y0=0, y1=32,
+        dose_gain=0x4000, alpha=32, seam_shift=3, toggle=0,
+    )
+    settings.update(changes)
+    return Config(**settings)
+
+
+def one_pixel(config, column, live, persisted, g_rel, o_rel):
+    live_image = np.zeros((config.height, config.width), dtype=np.int64)
+    persisted_image = np.zeros_like(live_image)
+    live_image[5, column] = live
+    persisted_image[5, column] = persisted
+    return int(model.stitch_pixels(config, live_image, persisted_image, g_rel, o_rel)[5, column])
+
+
+def vector(dx, dy, ambiguous=False):
+    candidate = (dy + model.REACH) * model.SPAN + dx + model.REACH
+    return Search(candidate, dx, dy, 0, ambiguous, None)
+
+
+# SOLVE
+def test_offset_rounds_toward_minus_infinity():
+    g, o, degenerate = model.solve(model.pair_sums([1, 3], [0, 1]))
+    assert (g, o, degenerate) == (8192, -1, False)
+
+
+def test_gain_rounds_down():
+    g, o, _ = model.solve(model.pair_sums([0, 3], [0, 1]))
+    assert (g, o) == (5461, 0)
+
+
+def test_gain_saturates():
+    g, o, degenerate = model.solve(model.pair_sums([0, 1], [0, 5]))
+    assert (g, o, degenerate) == (65535, 0, False)
+
+
+def test_extreme_fit_offset():
+    x = 55000 + 8 * np.arange(1024)
+    y = 3 * x // 2 - 70000
+    assert y.min() > 0
+    g, o, degenerate = model.solve(model.pair_sums(x, y))
+    assert (g, o, degenerate) == (24576, -70000, False)
+    assert o < -(1 << 16)
+    assert model.offset_field(o) == 0xFFFEEE90
+    assert model.signed(model.offset_field(o), 19) == -70000
+    g_rel, o_rel = model.relative_correction(g, o, degenerate, model.ONE, 0)
+    assert (g_rel, o_rel) == (24576, -70000)
+    config = small_config()
+    assert one_pixel(config, 0, 0, 60000, g_rel, o_rel) == 20000 + (32 * (0 - 20000)) // 256
+
+
+def test_widest_offset_stays_inside_range():
+    x = np.array([65534, 65535] * 512)
+    y = 4 * (x - 65534)
+    g, o, degenerate = model.solve(model.pair_sums(x, y))
+    assert (g, degenerate) == (65535, False)
+    assert model.OFFSET_MIN < o < -262000
+
+
+@pytest.mark.parametrize(
+    "x, y, g, o",
+    [
+        ([5, 5, 5], [1, 2, 4], 0, 0),
+        ([1, 2, 3], [3, 2, 1], 0, 0),
+        ([1, 2, 3], [7, 7, 7], 0, 0),
+        ([0, 64], [0, 1], 256, 0),
+    ],
+)
+def test_degenerate_fits(x, y, g, o):
+    assert model.solve(model.pair_sums(x, y)) == (g, o, True)
+    assert model.relative_correction(g, o, True, 20000, 500) == (model.ONE, 0)
+
+
+def test_gain_at_minimum_is_not_degenerate():
+    assert model.solve(model.pair_sums([0, 16], [0, 1])) == (1024, 0, False)
+
+
+# RELATIVE CORRECTION
+def test_relative_gain_rounds_down():
+    assert model.relative_correction(20000, 0, False, 24000, 0) == (13653, 0)
+
+
+def test_relative_offset_rounds_toward_minus_infinity():
+    assert model.relative_correction(16385, 5, False, 16384, -1) == (16385, 7)
+
+
+def test_relative_gain_saturates():
+    assert model.relative_correction(60000, 0, False, 1024, 0)[0] == 65535
+
+
+def test_relative_offset_saturates():
+    assert model.relative_correction(65535, 60000, False, 16384, -262144) == (65535, 262143)
+    assert model.relative_correction(24576, -200000, False, 16384, 60000) == (24576, -262144)
+
+
+# STITCH
+def test_stitch_inside_roi_passes_live():
+    assert one_pixel(small_config(), 15, 1234, 3000, 24576, -100) == 1234
+
+
+def test_stitch_seam_and_blend():
+    config = small_config()
+    assert one_pixel(config, 8, 1000, 3000, 24576, -100) == 4087
+    assert one_pixel(config, 20, 1000, 3000, 24576, -100) == 4043
+    assert one_pixel(config, 0, 1000, 3000, 24576, -100) == 4350
+    assert one_pixel(config, 20, 1000, 1000, 24576, -100) == 3715
+
+
+def test_blend_rounds_toward_minus_infinity():
+    assert one_pixel(small_config(seam_shift=0), 0, 1000, 4001, model.ONE, 0) == 4000
+
+
+def test_stitch_saturation():
+    config = small_config(seam_shift=0)
+    assert one_pixel(config, 0, 20000, 0, model.ONE, 0) == (32 * 65535) // 256
+    assert one_pixel(config, 0, 0, 65535, 65535, 0) == 65535 + (32 * -65535) // 256
+    assert one_pixel(config, 0, 0, 1000, 65535, -262144) == 0
+
+
+def test_no_seam_band_at_zero_shift():
+    assert one_pixel(small_config(seam_shift=0), 9, 1000, 3000, 24576, -100) == 4350
+
+
+# SEARCH
+def test_search_finds_shift():
+    rng = np.random.default_rng(1)
+    window = rng.integers(0, 65536, size=(48, 48))
+    tile = window[8 + 3:8 + 3 + 32, 8 - 5:8 - 5 + 32]
+    search = model.tile_search(tile, window)
+    assert (search.dx, search.dy, search.sad, search.ambiguous) == (-5, 3, 0, False)
+
+
+def test_search_tie_takes_lowest_candidate():
+    rng = np.random.default_rng(2)
+    pattern = rng.integers(0, 65536, size=(48, 8))
+    window = np.tile(pattern, (1, 6))
+    tile = window[8:40, 8:40]
+    search = model.tile_search(tile, window)
+    assert (search.dx, search.dy, search.candidate, search.ambiguous) == (-8, 0, 136, True)
+
+
+def test_flat_tile_is_ambiguous():
+    search = model.tile_search(np.full((32, 32), 65535), np.full((48, 48), 65535))
+    assert (search.candidate, search.dx, search.dy, search.ambiguous) == (0, -8, -8, True)
+
+
+# MEDIAN
+def test_median_takes_lower_middle():
+    searches = [vector(4, -2), vector(-7, 3), vector(1, 8), vector(-3, 0)]
+    assert model.median_vector(searches, (5, 5)) == ((-3, 0), False)
+
+
+def test_median_skips_ambiguous_tiles():
+    searches = [vector(-8, -8, True), vector(6, 1), vector(-8, -8, True), vector(2, 7), vector(4, -1)]
+    assert model.median_vector(searches, (0, 0)) == ((4, 1), False)
+
+
+def test_median_without_vectors_keeps_previous():
+    assert model.median_vector([vector(-8, -8, True)], (3, -2)) == ((3, -2), True)
+
+
+# REGISTERS
+def test_register_fields_and_limits():
+    registers = model.Registers()
+    registers.write(model.FRAME_SIZE, 0xF820F840)
+    registers.write(model.TILE_COUNT, 0xFFFFFFE0)
+    registers.write(model.BLEND, 0xFFFFFFFF)
+    registers.write(model.ID, 0)
+    registers.write(0x08, 0xFFFFFFFF)
+    assert registers.read(model.FRAME_SIZE) == 0x00200040
+    assert registers.read(model.ID) == 0x524F4901
+    assert registers.read(0x08) == 0
+    config = registers.snapshot()
+    assert (config.width, config.height, config.tile_count, config.alpha, config.seam_shift) == (64, 32, 1, 256, 6)
+    registers.write(model.TILE_COUNT, 17)
+    assert registers.snapshot().tile_count == 16
+
+
+def test_full_field_toggle():
+    core = model.RoiReducer()
+    core.g_prev, core.o_prev, core.median_prev = 20000, -5, (2, 1)
+    core.write(model.FULL_FIELD, 0xFFFFFFFE)
+    core.start_frame()
+    assert (core.g_prev, core.o_prev, core.median_prev) == (20000, -5, (2, 1))
+    core.write(model.FULL_FIELD, 1)
+    core.write(model.FULL_FIELD, 1)
+    core.start_frame()
+    assert core.g_prev == 20000
+    core.write(model.FULL_FIELD, 3)
+    core.start_frame()
+    assert (core.g_prev, core.o_prev, core.median_prev) == (model.ONE, 0, (0, 0))
+    assert core.read(model.FULL_FIELD) == 1
+
+
+def test_shift_field():
+    assert model.shift_field((-3, 2), (-5, 1)) == 0x013B021D
+    assert model.shift_field((8, -8), (16, -16)) == 0x30101808
+
+
+def test_workload_cycle_estimate():
+    assert model.frame_cycles(256, 256, 4) == 87980
+
+
+# STREAMS
+def frame_streams(config, tile, window, image, persisted):
+    live = [(int(index == 0), int(index % 16 == 15), word) for index, word in enumerate(model.beats_from_pixels(tile))]
+    ref = [(int(index == 0), int(index % 24 == 23), word) for index, word in enumerate(model.beats_from_pixels(window))]
+    line = config.line_beats
+    live += [(0, int(index % line == line - 1), word) for index, word in enumerate(model.beats_from_pixels(image))]
+    ref += [(0, int(index % line == line - 1), word) for index, word in enumerate(model.beats_from_pixels(persisted))]
+    return live, ref
+
+
+@pytest.fixture
+def scene():
+    rng = np.random.default_rng(3)
+    full_field = rng.integers(6000, 30000, size=(32, 64))
+    window = np.pad(full_field, 8, mode="edge")[0:48, 16:64]
+    image = (full_field * 9) // 8
+    tile = image[0:32, 16:48]
+    writes = [(0, model.FRAME_SIZE, 0x00200040), (0, model.TILE_COUNT, 1), (0, model.ROI_X, 0x00300010), (0, model.ROI_Y, 0x00200000)]
+    return writes, tile, window, image, full_field
+
+
+def test_run_counts_stream_errors(scene):
+    writes, tile, window, image, full_field = scene
+    config = small_config(x0=16, x1=48)
+    live, ref = frame_streams(config, tile, window, image, full_field)
+    live = [(0, 1, 5), (0, 0, 6)] + live
+    live[2 + 15] = (0, 0, live[2 + 15][2])
+    ref[700] = (1, 0, ref[700][2])
+    ref[-1] = (0, 0, ref[-1][2])
+    result = model.RoiReducer().run(writes, live, ref)
+    assert result.errors_register == 3
+    assert result.frames_register == 1
+    assert len(result.expect) == 1024
+
+
+def test_error_counter_saturates(scene):
+    writes, tile, window, image, full_field = scene
+    config = small_config(x0=16, x1=48)
+    live, ref = frame_streams(config, tile, window, image, full_field)
+    live = [(user, 1, word) for user, _, word in live]
+    result = model.RoiReducer().run(writes, live, ref)
+    assert result.errors_register == 255
+
+
+def test_abandoned_frame_stores_nothing(scene):
+    writes, tile, window, image, full_field = scene
+    config = small_config(x0=16, x1=48)
+    live, ref = frame_streams(config, tile, window, image, full_field)
+    moved_tile = image[0:32, 18:50]
+    abandoned_live, abandoned_ref = frame_streams(config, moved_tile, window, image, full_field)
+    cut = model.TILE_BEATS + 40
+    streams_live = live + abandoned_live[:cut + 1] + live
+    streams_ref = ref + abandoned_ref[:model.WINDOW_BEATS + 41] + [(0, 0, 0)] * 4 + ref
+    result = model.RoiReducer().run(writes, streams_live, streams_ref)
+    first, abandoned, last = result.frames
+    assert (first.abandoned, abandoned.abandoned, last.abandoned) == (False, True, False)
+    assert abandoned.solve.median == (2, 0)
+    assert len(abandoned.outputs) == 41
+    assert abandoned.outputs[-1][1] == 0
+    assert last.solve.shift == (0, 0)
+    assert last.solve.g_rel == model.ONE
+    assert result.frames_register == (1 << 16) | 2
