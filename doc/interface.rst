@@ -292,7 +292,7 @@ interrupted by a ring reset gives the frame either the values from before the re
 whole. A status transfer interrupted by a core reset gives the registers either the values from before the reset or
 zeros, each as a whole.
 
-The pass-through is not reset. ``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, in every mode and
+The pass-through is not reset. ``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles in functional mode, also
 during either reset, and is unknown for the first two cycles after power-up.
 
 Test ports

@@ -1,0 +1,175 @@
+Integration notes
+=================
+
+``roi_reducer`` is a hard block of 2,065.68 x 1,588.84 um with eight SRAM macros in two rows and a 217.2 um channel
+between them. It owns met1 to met4, for its signals and for its own power grid with met4 straps in its channels and
+margins. The chip owns met5. The block relies on the chip's met5 straps for all of its power and draws them in its
+own layout at exactly the chip's positions, as its supply pins. The design and its derivations are in the design
+plan, and what is seen at the ports and registers is in the interface specification.
+
+Positions below are in micrometres from the block's south-west die corner, in the block's own orientation.
+
+Met5 straps
+-----------
+
+The chip's straps over the block alternate VDD and VSS. Each VSS strap lies 75.03 um above a VDD strap, and the
+pattern repeats every 150.05 um. The block expects the first VDD strap's centre 8.35 um above its south die edge,
+which puts eleven straps of each net over it:
+
+=== ================================================= =====
+Net Strap centres, um                                 Count
+=== ================================================= =====
+VDD 8.35 + 150.05 k, k = 0 to 10 (8.35 to 1,508.85)   11
+VSS 83.38 + 150.05 k, k = 0 to 10 (83.38 to 1,583.88) 11
+=== ================================================= =====
+
+Four of these straps feed the SRAMs through via4 along the macros' met4 rails, and the rest feed the block's met4
+straps in its channels and margins:
+
+=========== ========== ===================================================================
+Strap       Centre, um Feeds
+=========== ========== ===================================================================
+VDD, k = 0  8.35       VDD rail of the four south macros, 5.63 um above their south edge
+VSS, k = 4  683.58     VSS rail of the four south macros, 680.87 um above their south edge
+VDD, k = 6  908.65     VDD rail of the four north macros
+VSS, k = 10 1,583.88   VSS rail of the four north macros
+=========== ========== ===================================================================
+
+The block draws its straps 1.6 um wide across its whole width. The chip's straps must lie on them, centred on the
+positions above, so that the two merge along the block's width. The block has no other supply pins and no ring.
+
+The block's static IR drop is at most 3% per rail, measured from these straps down, with each SRAM taken at 5 mW
+(the design plan estimates about 13 mV). The drop along the chip's straps adds to it and is the chip's share. Each
+macro-row strap carries the four SRAMs of its row, 11.1 mA at 1.80 V. Taken as a line across the block fed from both
+of its edges, with 2.78 mA drawn at each macro's centre, a 1.6 um strap would drop 55 mV at the two middle macros
+and a 5 um strap 17 mV. The block's met4 straps join each macro-row strap to the other straps of its net in the
+channels, which lowers these figures, and the chip's own analysis gives the final one.
+
+Pins
+----
+
+Pins are on met3 on the west and east edges and on met2 on the north and south edges. The pin placer puts each
+interface within the span below, keeping each bus in bit order. The spans keep 5 um from the macros' edges.
+
+========================== ============================================== ===== ==================== ============================
+Interface                  Ports                                          Edge  Span, um             Order
+========================== ============================================== ===== ==================== ============================
+DMA streams, frame shift   ``dma_live_*``, ``dma_ref_*``, ``dma_shift_*`` west  y 5.0 to 898.0       ``tdata`` buses in bit order
+compositor stream          ``cmp_*``                                      east  y 690.8 to 898.0     ``tdata`` in bit order
+register ring              ``ring_*``                                     north x 5.0 to 77.8        free
+pass-through out           ``pt_out[71:0]``                               north x 1,967.9 to 2,060.7 bit order
+pass-through in            ``pt_in[71:0]``                                south x 1,967.9 to 2,060.7 bit order
+clock, reset, test control ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` south x 1,000.8 to 1,044.8 free
+scan chains 0 to 3         ``scan_in[3:0]``, ``scan_out[3:0]``            south x 504.3 to 574.3     free
+scan chains 4 to 7         ``scan_in[7:4]``, ``scan_out[7:4]``            south x 1,471.4 to 1,541.4 free
+========================== ============================================== ===== ==================== ============================
+
+These spans are the floorplan's. The positions of the placed pins will be taken from the placed run in runs/ and
+replace the spans here.
+
+SRAM placement
+--------------
+
+The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall. The table gives their lower-left corners
+from the plan's columns, to be replaced by the measured placement from runs/.
+
+================================= ====== =================== ===== ====== =========== ==================
+Instance                          Buffer Role                Row   Column Orientation Lower left, um
+================================= ====== =================== ===== ====== =========== ==================
+``u_buffer_0/u_tile/u_macro``     0      live tile           south c0     MYR90       (82.76, 2.72)
+``u_buffer_0/u_window_0/u_macro`` 0      window, r mod 3 = 0 south c1     R270        (579.30, 2.72)
+``u_buffer_0/u_window_1/u_macro`` 0      window, r mod 3 = 1 north c0     R90         (82.76, 903.02)
+``u_buffer_0/u_window_2/u_macro`` 0      window, r mod 3 = 2 north c1     MXR90       (579.30, 903.02)
+``u_buffer_1/u_tile/u_macro``     1      live tile           south c2     MYR90       (1,049.84, 2.72)
+``u_buffer_1/u_window_0/u_macro`` 1      window, r mod 3 = 0 south c3     R270        (1,546.38, 2.72)
+``u_buffer_1/u_window_1/u_macro`` 1      window, r mod 3 = 1 north c2     R90         (1,049.84, 903.02)
+``u_buffer_1/u_window_2/u_macro`` 1      window, r mod 3 = 2 north c3     MXR90       (1,546.38, 903.02)
+================================= ====== =================== ===== ====== =========== ==================
+
+Every macro uses port 0 only. Port 1 is tied off inside the block (``csb1`` high, ``clk1`` and ``addr1`` low), and
+its ``dout1`` pins are left open.
+
+DMA and the frame shift
+-----------------------
+
+In the tile pass the DMA sends each tile's 32 x 32 live pixels on ``dma_live_*`` and its 48 x 48 window of the last
+full-field frame on ``dma_ref_*``, the window's pixel (8, 8) lying over the tile's pixel (0, 0). Every live tile
+must lie wholly inside the region of interest. Outside it the dose is lower, and the fit would carry the dose ratio
+into the periphery. The block never sees where the tiles are, so it cannot check this rule, and the DMA's tile list
+and the software that sets the region of interest must keep to it. Software marks a new full-field frame through the
+``FULL_FIELD`` register.
+
+When the block has solved a frame's fit, it raises ``dma_shift_valid`` for one ``clk`` cycle. ``dma_shift_dx`` and
+``dma_shift_dy`` then hold, until the next pulse, the change of the frame's position since the last completed frame,
+in two's complement from -16 to +16. They are 0 after a core reset. The DMA uses them for the stitch pass:
+
+* It starts the stitch pass's reference stream only after the pulse. The block accepts no stitch-pass beat before
+  it.
+* The reference stream is the block's previous output moved by the last pulse. Pixel (x, y) of the stream is pixel
+  (x + dma_shift_dx, y + dma_shift_dy) of the previous output, and pixels beyond the frame's edge are the DMA's
+  choice (repeating the edge is suggested).
+* For example, if the median moves from (2, 1) to (-1, 3), the pulse carries dx = -3 and dy = 2, and pixel (x, y) of
+  the reference stream is pixel (x - 3, y + 2) of the previous output.
+* A frame abandoned after its pulse stores no position, so the next pulse again counts from the last completed
+  frame. The DMA always applies the latest pulse to the last completed output.
+
+The ``dma_shift_*`` outputs come straight from flip-flops and are timed with 5.3 ns of output delay, like the rest
+of the DMA interface.
+
+Clocks, resets and boundary timing
+----------------------------------
+
+The chip supplies:
+
+========================== =================================================================== ============================= =======================
+Signal                     Functional mode                                                     Shift mode                    Enters
+========================== =================================================================== ============================= =======================
+``clk``                    75 MHz (13.333 ns)                                                  25 MHz (40 ns)                south edge, channel B
+``ring_clk``               20 MHz (50 ns), asynchronous to ``clk``                             25 MHz, in phase with ``clk`` north edge, west margin
+``rst_n``                  active low, asserted asynchronously, at least 16 ``clk`` cycles     bypassed by ``test_mode``     south edge, channel B
+``ring_rst_n``             active low, asserted asynchronously, at least 4 ``ring_clk`` cycles bypassed by ``test_mode``     north edge, west margin
+``test_mode``, ``scan_en`` 0                                                                   1                             south edge, channel B
+========================== =================================================================== ============================= =======================
+
+Each clock must run while its reset is asserted. The block times its ports against the chip's side as follows, each
+delay counted from the mean clock arrival at the block's registers, with inputs driven by a
+``sky130_fd_sc_hd__buf_4`` and outputs loaded with 20 fF:
+
+===================================== =============== ================
+Interface                             Input delay, ns Output delay, ns
+===================================== =============== ================
+DMA streams and frame shift (``clk``) 5.3             5.3
+compositor stream (``clk``)           6.7             6.7
+register ring (``ring_clk``)          20              20
+pass-through (``clk``)                7.3             6.0
+===================================== =============== ================
+
+Pass-through
+------------
+
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, no more and no less, in functional mode and during
+either reset. The two register stages have no reset and no enable, so ``pt_out`` is unknown for the first two cycles
+after power-up. Like every other flip-flop of the block they are in the scan chains, so in shift mode ``pt_out``
+carries chain data. The bus enters on the south edge under the east margin and leaves on the north edge above it.
+The first stage stands within 200 um of ``pt_in`` and the second within 200 um of ``pt_out``, so the chip's
+neighbours see one register close to each edge and a fixed latency.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout of the repository, for the base revision and for the ECO
+revision. The views are written under build/ and are never committed.
+
+======= =====================================================================================
+View    Contents
+======= =====================================================================================
+GDS     the routed block merged with the kit's cells and SRAM macros
+LEF     abstract with the outline, the pins, met1 to met4 obstructed and the met5 supply pins
+Liberty the block's timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+netlist Verilog of the routed block with its scan chains
+SPEF    parasitics extracted at the slow, typical and fast corners
+SDC     constraints of the functional and shift modes
+======= =====================================================================================
+
+The pin positions, the SRAM placement and the timing and IR figures that go with these views are those of the
+signed-off run, recorded in runs/.
