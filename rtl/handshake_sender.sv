@@ -1,0 +1,45 @@
+// Answering side of a four-phase handshake that hands a held word to the requesting clock domain.
+module handshake_sender #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic             request,    // from the requesting domain
+  output logic             acknowledge,
+  input  logic [WIDTH-1:0] data,
+  output logic [WIDTH-1:0] hold_data
+);
+
+  logic request_synced;
+  logic capture;
+
+  // Request synchronizer
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clock    (clock),
+    .reset_n  (reset_n),
+    .data_in  (request),
+    .data_out (request_synced)
+  );
+
+  // Acknowledge follows the request
+  assign capture = request_synced && !acknowledge;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_synced;
+    end
+  end
+
+  // Holding register
+  // No reset clears it, so a reset of this side alone never changes a word that the other side may be loading.
+  always_ff @(posedge clock) begin
+    if (capture) begin
+      hold_data <= data;
+    end
+  end
+
+endmodule

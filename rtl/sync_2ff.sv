@@ -1,0 +1,26 @@
+// Two-flop synchronizer for one signal entering the clock domain of clock.
+module sync_2ff #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clock,
+  input  logic reset_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_1 <= RESET_VALUE;
+      stage_2 <= RESET_VALUE;
+    end else begin
+      stage_1 <= data_in;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign data_out = stage_2;
+
+endmodule
