@@ -162,9 +162,10 @@ The seam band is thus 2^SEAM_SHIFT - 1 pixels wide, and with SEAM_SHIFT = 0 ther
 Completion. A frame is complete when its last output beat has been accepted. Its stored values are then updated,
 the frame counter counts it, and the next frame may start.
 
-Throughput. With every stream always ready, a frame takes about 1,152 + T x 13,312 + 512 + 300 + HEIGHT x WIDTH / 2
-cycles, from the cycle the ``tuser`` beat is offered to the cycle the last output beat is accepted. A 256 x 256
-frame with four tiles must complete within 90,000 cycles.
+Throughput. The block has 30 search lanes, so a tile's search takes S = 1,024 x ceil(289 / 30) = 10,240 cycles.
+With every stream always ready, a frame takes about 1,152 + T x S + 512 + 300 + HEIGHT x WIDTH / 2 cycles,
+from the cycle the ``tuser`` beat is offered to the cycle the last output beat is accepted. A 256 x 256 frame with
+four tiles must complete within 90,000 cycles.
 
 Stored values
 -------------
@@ -190,6 +191,9 @@ waiting at the input during that time abandons the frame, in any phase, within f
 * Output beats of stitch-pass pixels accepted before the abandon are still sent, so the compositor sees a short
   last line without ``tlast``. The next frame starts, and takes its snapshot, only once they have all been accepted.
   A stalled compositor therefore holds the next frame back.
+* A search, rescan or solve that is running when the frame is abandoned runs to its end before the next frame
+  starts. An abandon during a search can therefore hold the next frame back by up to one tile's search (10,240
+  cycles).
 * Reference beats left over from the abandoned frame are discarded while the next frame waits for its reference
   ``tuser``.
 * The stored values are unchanged, the abandon counter counts the frame, and a ``dma_shift`` pulse already sent is
@@ -269,6 +273,9 @@ Resets
 ------
 
 Both resets assert asynchronously and release on their own clock. Each clock must run while its reset is asserted.
+A reset ends on the second rising edge of its own clock after its pin rises, when its reset synchronizer releases
+the logic. Ring words that arrive before then are dropped like words during reset, and ``dma_live_tready`` and
+``dma_ref_tready`` rise in the first cycle after the end at the earliest.
 
 ========== ======================= ==================================================================================
 Reset      Minimum length          Effect

@@ -32,7 +32,7 @@ stitch pass of an abandoned frame gives one output beat for each live stitch bea
 counted on every beat that the frame takes, against the line lengths of each pass.
 
 ``frame_cycles`` gives the specification's estimate of a frame's length with every stream ready. For the
-workload frame (256 x 256, four tiles) it is 87,980 cycles.
+workload frame (256 x 256, four tiles) it is 75,692 cycles at the design's 30 lanes.
 
 Where the specification leaves a choice, the model takes the following one:
 
@@ -167,17 +167,17 @@ frame counts up to its abandon point.
 ============= ====== ========= ========= ======== ======== ======== ==================================================
 Case          Frames Abandoned Live      Ref      Expected Cycles   Content
 ============= ====== ========= ========= ======== ======== ======== ==================================================
-workload      1      0         34,816    37,376   32,768   87,980   256 x 256, four tiles, reset configuration
-steady        4      0         14,336    16,896   12,288   73,392   steady scene 10% brighter, shift (3, -2), one tile
-fit_cases     3      0         50,688    66,048   38,400   363,780  odd and even dx, a 9-row motion, two saturated
+workload      1      0         34,816    37,376   32,768   75,692   256 x 256, four tiles, reset configuration
+steady        4      0         14,336    16,896   12,288   61,104   steady scene 10% brighter, shift (3, -2), one tile
+fit_cases     3      0         50,688    66,048   38,400   290,052  odd and even dx, a 9-row motion, two saturated
                                                                     tiles among four, sixteen tiles
-fit_extreme   6      0         15,360    19,200   12,288   103,944  o near -70,000, clamped g_rel, saturated o_rel,
+fit_extreme   6      0         15,360    19,200   12,288   85,512  o near -70,000, clamped g_rel, saturated o_rel,
                                                                     uniform and nearly uniform live tile
-stalls        2      0         10,240    12,800   8,192    65,368   three tiles, then one tile after a register change
-resets        3      0         7,680     9,600    6,144    51,972   fits equal to the full-field values
-early_sof     7      5         8,370     13,169   5,097    88,670   abandons in every phase between complete frames
-stream_errors 2      0         5,127     6,404    4,096    34,648   12 misplaced ``tlast`` and reference ``tuser``
-ring          2      0         3,072     4,352    2,048    32,600   register limits, error counter at 255
+stalls        2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
+resets        3      0         7,680     9,600    6,144    42,756   fits equal to the full-field values
+early_sof     7      5         8,370     13,169   5,097    71,774   abandons in every phase between complete frames
+stream_errors 2      0         5,127     6,404    4,096    28,504   12 misplaced ``tlast`` and reference ``tuser``
+ring          2      0         3,072     4,352    2,048    26,456   register limits, error counter at 255
 ============= ====== ========= ========= ======== ======== ======== ==================================================
 
 Notes on the cases:

@@ -207,7 +207,7 @@ def test_shift_field():
 
 
 def test_workload_cycle_estimate():
-    assert model.frame_cycles(256, 256, 4) == 87980
+    assert model.frame_cycles(256, 256, 4) == 75692
 
 
 # STREAMS

@@ -1,6 +1,6 @@
 // Region-of-interest dose reducer that equalizes and stitches the low-dose periphery of each frame.
 module roi_reducer #(
-  parameter int LANES = 24,
+  parameter int LANES = 30,
   parameter int RING_NODE = 1
 ) (
   input  logic        clk,
