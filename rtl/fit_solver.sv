@@ -86,6 +86,7 @@ module fit_solver (
 
   clock_gate u_clock_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (gate_enable),
     .test_enable (test_enable),
     .gated_clock (solver_clock)

@@ -247,6 +247,7 @@ module gain_fitter (
 
   clock_gate u_pipeline_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (pipeline_enable),
     .test_enable (test_enable),
     .gated_clock (pipeline_clock)
@@ -254,6 +255,7 @@ module gain_fitter (
 
   clock_gate u_sum_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (sum_enable),
     .test_enable (test_enable),
     .gated_clock (sum_clock)

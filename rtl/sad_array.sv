@@ -150,6 +150,7 @@ module sad_array #(
   // FEEDS
   clock_gate u_tap_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (running),
     .test_enable (test_enable),
     .gated_clock (tap_clock)
@@ -221,6 +222,7 @@ module sad_array #(
     // The shadow entry holds between preloads, so it shifts on a gated clock instead of through a hold mux.
     clock_gate u_shadow_gate (
       .clock       (clk),
+      .reset_n     (rst_n),
       .enable      (shift),
       .test_enable (test_enable),
       .gated_clock (shadow_clock)

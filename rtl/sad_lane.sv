@@ -35,6 +35,7 @@ module sad_lane (
 
   clock_gate u_clock_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (lane_valid || valid_1 || valid_2),
     .test_enable (test_enable),
     .gated_clock (lane_clock)

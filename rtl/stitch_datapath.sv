@@ -150,6 +150,7 @@ module stitch_datapath (
 
   clock_gate u_clock_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (gate_enable),
     .test_enable (test_enable),
     .gated_clock (datapath_clock)

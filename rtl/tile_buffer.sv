@@ -103,6 +103,7 @@ module tile_buffer (
 
   clock_gate u_tile_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (tile_enable || tile_accessed),
     .test_enable (test_enable),
     .gated_clock (tile_clock)
@@ -110,6 +111,7 @@ module tile_buffer (
 
   clock_gate u_window_gate_0 (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (window_enable[0] || window_accessed[0]),
     .test_enable (test_enable),
     .gated_clock (window_clock[0])
@@ -117,6 +119,7 @@ module tile_buffer (
 
   clock_gate u_window_gate_1 (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (window_enable[1] || window_accessed[1]),
     .test_enable (test_enable),
     .gated_clock (window_clock[1])
@@ -124,6 +127,7 @@ module tile_buffer (
 
   clock_gate u_window_gate_2 (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (window_enable[2] || window_accessed[2]),
     .test_enable (test_enable),
     .gated_clock (window_clock[2])
@@ -194,6 +198,7 @@ module tile_buffer (
   // SEARCH READ STAGE
   clock_gate u_read_stage_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (searching),
     .test_enable (test_enable),
     .gated_clock (read_stage_clock)

@@ -53,6 +53,7 @@ module vector_median (
   // Entry 0 takes the newest vector. During the sweep the store rotates, and after every 16 steps it is back in place.
   clock_gate u_store_gate (
     .clock       (clk),
+    .reset_n     (rst_n),
     .enable      (vector_valid || sweeping),
     .test_enable (test_enable),
     .gated_clock (store_clock)
