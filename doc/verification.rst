@@ -171,7 +171,7 @@ workload      1      0         34,816    37,376   32,768   75,692   256 x 256, f
 steady        4      0         14,336    16,896   12,288   61,104   steady scene 10% brighter, shift (3, -2), one tile
 fit_cases     3      0         50,688    66,048   38,400   290,052  odd and even dx, a 9-row motion, two saturated
                                                                     tiles among four, sixteen tiles
-fit_extreme   6      0         15,360    19,200   12,288   85,512  o near -70,000, clamped g_rel, saturated o_rel,
+fit_extreme   6      0         15,360    19,200   12,288   85,512   o near -70,000, clamped g_rel, saturated o_rel,
                                                                     uniform and nearly uniform live tile
 stalls        2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
 resets        3      0         7,680     9,600    6,144    42,756   fits equal to the full-field values
@@ -212,3 +212,155 @@ fit with o = -70,000 and its ``OFFSET`` encoding, the degenerate fits, the searc
 the register limits, the ``TOGGLE`` rule, stream error counting and an abandoned frame. They run with
 ``python3 -m pytest model``, which needs the ``pytest`` package. We saw the tests fail once on a wrong expected
 offset and once on a model that truncated toward zero.
+
+Testbench
+---------
+
+The testbench ``tb/roi_reducer_tb.sv`` (top ``roi_reducer_tb``) drives the block through its ports alone and checks
+every output against the vector files of ``build/vectors/<case>/`` and against the interface specification. It was
+written from the specification's ports and behaviour, without the RTL's internals. Two small checkers sit beside
+it, ``tb/pass_through_check.sv`` and ``tb/stream_hold_check.sv``. Sign-off builds the bench in Verilator and runs it
+once for each entry of the bench ``plusargs`` in ``design.json``. Each run is a ``+test=NAME`` with its ``+seed``,
+and ends with the line ``BENCH PASS`` or with ``BENCH FAIL`` and the count of failures.
+
+Stimulus
+~~~~~~~~
+
+``clk`` takes its period from ``+period_ns`` (13.333 ns by default) and ``ring_clk`` runs at 50 ns with a phase drawn
+from the seed, so the two clocks keep no fixed relation. Every input changes 1 ns after the edge of its own clock,
+as it would behind the ports' input delay. No flop of the block can then sample an input in the time step of its
+own clock edge. ``pt_in`` and ``scan_in`` take new random values in every cycle, during the resets too.
+``test_mode`` and ``scan_en`` stay 0.
+
+Each frame of a case is offered as a *play*. The live driver offers the frame's beats from ``live.hex`` in order and
+keeps ``tvalid`` and the beat until they are taken. It holds a frame's ``tuser`` beat until the frame's register
+writes are done. The reference driver starts a frame's beats from ``ref.hex`` only after that frame's live ``tuser``
+beat has been accepted. It sends the stitch pass's reference beats only after the frame's ``dma_shift`` pulse, and
+drops those not yet offered when the frame is abandoned before its pulse. A frame is offered again as a new play
+when a core reset drops it. The bench also makes plays of its own, a frame made of a lone ``tuser`` beat and a tile
+of beats with ``tlast`` set on every beat.
+
+The register writes of ``writes.hex`` for a frame are made once the previous frame's ``tuser`` beat has been
+accepted, and in the reset runs once its last live beat has been accepted. A frame played again after a core
+reset then finds its own configuration. After a ring reset the bench writes the configuration registers again. It
+also adds one ``FULL_FIELD`` mark where a reset has changed whether the next snapshot's ``TOGGLE`` differs from the
+one the core last saw, so that each frame sees a full-field mark exactly where the model saw one.
+
+The ring master sends each access as a packet of a command word, the data's high half and its low half, with up to
+``ring_gap_max`` idle cycles after each word. Between accesses it sends packets for other nodes, and packets for
+this node with ``DONE`` already set, which must pass unchanged. A packet that a ring reset drops is sent again after
+the reset. During a ring reset, and in the two ring_clk cycles after the pin rises, it drives random words, which
+the node must drop.
+
+Checks
+~~~~~~
+
+====================================== ==================================================================================
+Check                                  Rule
+====================================== ==================================================================================
+output beats                           every accepted ``cmp`` beat equals the next beat of ``expect.hex`` for the frame in
+                                       progress. An abandoned frame sends a prefix of its beats, as many as the stitch
+                                       beats it took before the abandon
+output order                           no frame's ``tuser`` beat is accepted before the previous frame's last output beat
+``cmp`` handshake                      ``cmp_tvalid`` stays high and the beat stays unchanged until it is accepted
+``dma_shift``                          one pulse per frame that reaches its solve, one cycle long, with
+                                       ``SHIFT[21:16]`` and ``SHIFT[29:24]``. ``dx`` and ``dy`` hold between pulses and are
+                                       0 during and after a core reset. No pulse comes more than four cycles after an
+                                       early start
+stitch order                           no live stitch beat is accepted before the frame's pulse
+solve time                             without stalls a frame's pulse comes within 256 cycles of the pulse delay of the
+                                       case's first complete frame with as many tiles
+frame start                            with no output pending, a waiting ``tuser`` beat is accepted within 4 cycles plus
+                                       16 ring_clk cycles, plus one tile's search (13,312 cycles) after an early start
+abandon                                no reference beat of an abandoned frame is accepted from four cycles after the
+                                       next ``tuser`` is offered until that frame starts
+``FIT``, ``OFFSET``, ``SHIFT``         read through the ring 16 ring_clk cycles after each pulse and each completion,
+                                       against ``frames.hex``
+``FRAMES``, ``ERRORS``                 read at the end of each case, against ``frames.hex``. Where resets or bench frames
+                                       changed the counts, ``FRAMES`` is checked against the bench's own count and
+                                       ``ERRORS`` against 0 when the model counts none
+resets                                 no ``dma_*_tready`` and no ``cmp_tvalid`` while ``rst_n`` is low, no ``tready``
+                                       until two clk edges after ``rst_n`` rises, and no ``ring_out_valid`` until two
+                                       ring_clk edges after ``ring_rst_n`` rises. From power-up the outputs are judged
+                                       from the second edge of each clock
+ring latency                           every word leaves ``ring_out`` three ring_clk edges after it arrived, idle cycles
+                                       included. A node model predicts each word, with ``DONE`` set and the register's
+                                       value for a served read, and the bench's register copy for the configuration
+                                       registers, ``ID`` and unused addresses
+pass-through                           ``pt_out`` equals ``pt_in`` of two clk edges before, from the third edge on
+watchdog                               a run fails when no stream transfer happens for 100,000 clk cycles
+====================================== ==================================================================================
+
+``+verbose`` prints each frame's start, pulse and completion, ``+trace_ring=N`` prints the ring ports at the first N
+ring_clk edges, and ``+vectors=DIR`` reads the vector files from another folder. We ran the bench once each on
+vector files with one output pixel, one ``FIT`` value, one ``FRAMES`` count and one shift changed, and saw each run
+fail with that frame and value.
+
+Knobs
+~~~~~
+
+``stall_live``, ``stall_ref`` and ``stall_cmp`` of ``knobs.hex`` give, in 1/256, the chance that the live or reference
+driver offers no beat in a cycle between beats, and that ``cmp_tready`` is low in a cycle. ``reset_cycle`` is the
+clk cycle, counted from frame 0's start, at which the ``reset_alone`` run asserts its first core reset (25,000 when
+0). The bench does not use ``reset_kind``.
+
+Test plan
+---------
+
+Each run takes one case. The design review findings that a run covers are named in the last column.
+
+============== ============= =========================================================================== ============
+Run            Case          Content                                                                     Covers
+============== ============= =========================================================================== ============
+workload       workload      256 x 256 with four tiles and always-ready streams. Prints ``FIGURE         DR-1, DR-7
+                             frame_cycles N``, from the cycle the ``tuser`` beat is first offered (or
+                             the previous frame completes) to the cycle the last output beat is
+                             accepted, and fails above 90,000
+stalls         stalls        stalls on all three streams (64/256 each), ring gaps of up to 3 cycles and
+                             packets for other nodes, a ``TILE_COUNT`` and ``ALPHA`` change between
+                             frames
+reset_alone    resets        a core reset in frame 1's search at ``reset_cycle``, a ring reset in its      DR-4
+                             stitch pass, a ring reset in frame 2's tile load and a core reset in its
+                             stitch pass. Each dropped frame is offered again in the first cycle after
+                             the reset ends, and an ``ID`` read starts in the first ring_clk cycle after
+                             each reset ends
+reset_both     resets        both resets at their minimum length (16 clk and 4 ring_clk cycles) from a     DR-3, DR-4
+                             random power-up state, and twice more in mid-traffic. A stray live beat is
+                             offered in the first cycle after the core reset ends, since the
+                             registers are written again first
+reset_snapshot resets        frames that abandon a bench frame with another configuration and must take    DR-3, DR-4
+                             their own. A core reset starting in each cycle from two before the
+                             ``tuser`` offer to 27 after it, after a bench frame has loaded another
+                             configuration into the hand-over. A ring reset starting in each of those
+                             cycles from the offer on, and in four cycles of an early start. A frame
+                             must use the written or the reset configuration as a whole, and the
+                             written one when the ring reset starts after its ``tuser`` beat was
+                             accepted from idle. On an early start the block takes the ``tuser`` beat
+                             at once, and the run only notes the outcome. Each frame is checked by its
+                             output, or by the tiles it takes before its solve
+reset_status   stream_errors a ring reset starting in each of 48 consecutive clk cycles, with the status    DR-3
+                             registers polled from the first ring_clk cycle after it ends. Core resets
+                             with the solve's values in place at four points, and in each of 48
+                             consecutive clk cycles with ``FRAMES`` and ``ERRORS`` set by bench
+                             frames. Every read gives the value from before the reset or 0
+early          early_sof     early starts in the load, search, rescan, solve and stitch phases, and a
+                             ``tuser`` right after the last stitch beat, which must wait and complete
+stream_errors  stream_errors misplaced ``tlast`` on both streams in both passes, reference ``tuser``
+                             on later beats and stray beats before each ``tuser``
+steady         steady        four frames of one steady scene after a full-field mark. The periphery        DR-2
+                             follows the model and ``dma_shift`` is 0 after the first frame
+fit            fit_extreme   an offset near -70,000, clamped g_rel, saturated o_rel, degenerate fits       DR-10
+                             below and above G_MIN, and one tile per frame
+tiles          fit_cases     odd and even dx, a 9-row motion, saturated tiles and sixteen tiles            DR-8, DR-9
+registers      ring          reads of every address after reset and after the setup, a setup with unused
+                             bits and out-of-range fields, writes of all ones, zeros and random values
+                             to addresses 0x00 to 0x1F, ``FULL_FIELD`` writes of 0 and 1, packets for
+                             other nodes and already served ones, back-to-back and widely spaced
+                             packets, and a ring reset
+============== ============= =========================================================================== ============
+
+The runs take about 23 seconds of simulation together. The snapshot sweep is the longest at about 9 seconds.
+
+The rescan and solve of a frame cannot be seen at the ports, so the ``early`` run places those early starts from
+the pulse delay measured on the case's first complete frame. The rescan start is 556 cycles before that frame's
+pulse and the solve start 40 cycles before it. Its search start is in the middle of the first tile's search.
