@@ -186,8 +186,9 @@ Abandoned frames
 A frame is in progress from the acceptance of its first beat until its last live stitch beat has been accepted. A live beat with ``tuser``
 waiting at the input during that time abandons the frame, in any phase, within four cycles:
 
-* The block stops accepting beats of the abandoned frame. The ``tuser`` beat stays at the input as the first beat
-  of the next frame.
+* The block stops accepting beats of the abandoned frame. The ``tuser`` beat, which the input buffer may already
+  have accepted, is the first beat of the next frame. That frame's snapshot is taken after the abandon, so a ring
+  write or ring reset made up to the snapshot counts for it.
 * Output beats of stitch-pass pixels accepted before the abandon are still sent, so the compositor sees a short
   last line without ``tlast``. The next frame starts, and takes its snapshot, only once they have all been accepted.
   A stalled compositor therefore holds the next frame back.
@@ -237,23 +238,23 @@ Registers
 
 Configuration registers are in the ring domain. Unused bits read 0.
 
-======= ============ ====== ========= =================================================================
-Address Name         Access Reset     Fields
-======= ============ ====== ========= =================================================================
+======= ============ ====== ========== ==================================================================
+Address Name         Access Reset      Fields
+======= ============ ====== ========== ==================================================================
 0x00    ID           R      0x524F4901 identification
 0x01    FRAME_SIZE   RW     0x01000100 WIDTH [10:0] pixels (even, 64 .. 1024), HEIGHT [26:16] lines (32 .. 1024)
-0x02    TILE_COUNT   RW     4         COUNT [4:0], 1 .. 16 (0 is taken as 1, above 16 as 16)
+0x02    TILE_COUNT   RW     4          COUNT [4:0], 1 .. 16 (0 is taken as 1, above 16 as 16)
 0x03    ROI_X        RW     0x00C00040 X0 [10:0], X1 [26:16], columns X0 <= x < X1
 0x04    ROI_Y        RW     0x00C00040 Y0 [10:0], Y1 [26:16], rows Y0 <= y < Y1
-0x05    DOSE_GAIN    RW     0x4000    GAIN [15:0], unsigned Q4.12
+0x05    DOSE_GAIN    RW     0x4000     GAIN [15:0], unsigned Q4.12
 0x06    BLEND        RW     0x00030020 ALPHA [8:0], Q1.8 (0 .. 256, larger values taken as 256), SEAM_SHIFT [18:16] (0 .. 6, 7 taken as 6)
-0x07    FULL_FIELD   RW     0         TOGGLE [0], flipped by a write of 1 to bit 0
-0x10    FRAMES       R      0         DONE [15:0] completed frames, ABANDONED [31:16] abandoned frames, both wrapping
-0x11    FIT          R      0         G [15:0], DEGENERATE [16], NO_VECTOR [17] (no unambiguous tile)
-0x12    OFFSET       R      0         O [18:0] signed, extended to bit 31
-0x13    SHIFT        R      0         MEDIAN_DX [4:0], MEDIAN_DY [12:8], SHIFT_DX [21:16], SHIFT_DY [29:24], all signed
-0x14    ERRORS       R      0         STREAM_ERRORS [7:0], saturating at 255
-======= ============ ====== ========= =================================================================
+0x07    FULL_FIELD   RW     0          TOGGLE [0], flipped by a write of 1 to bit 0
+0x10    FRAMES       R      0          DONE [15:0] completed frames, ABANDONED [31:16] abandoned frames, both wrapping
+0x11    FIT          R      0          G [15:0], DEGENERATE [16], NO_VECTOR [17] (no unambiguous tile)
+0x12    OFFSET       R      0          O [18:0] signed, extended to bit 31
+0x13    SHIFT        R      0          MEDIAN_DX [4:0], MEDIAN_DY [12:8], SHIFT_DX [21:16], SHIFT_DY [29:24], all signed
+0x14    ERRORS       R      0          STREAM_ERRORS [7:0], saturating at 255
+======= ============ ====== ========== ==================================================================
 
 ``FIT``, ``OFFSET`` and ``SHIFT`` give the last solve, ``FRAMES`` and ``ERRORS`` the core's counters. The core's
 values reach these registers through a status transfer that repeats without pause, within 12 ``ring_clk`` cycles.
