@@ -1,0 +1,86 @@
+export PLATFORM = sky130hd
+export DESIGN_NAME = roi_reducer
+export PROJECT_ROOT = $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+# VIEWS
+SRAM_VIEWS ?= $(WORK_HOME)/views
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# CONSTRAINTS
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/roi_reducer_func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/roi_reducer_shift.sdc
+export MODE_SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC)
+export SDC_FILE = $(FUNC_SDC)
+# The flow times test_mode and scan_en as inputs, so that the shift paths get hold repair.
+export FLOW_TEST_PINS_FREE = 1
+
+# FLOORPLAN
+# The core holds the macro columns and channels of the floorplan (80, 80, 54, 80 and 100 um
+# beside four macros of 416.54 um) and two macro rows 900.3 um apart, 1583.4 um in all,
+# rounded up to 583 rows. The die adds one row and six sites on each side for the pins.
+export DIE_AREA = 0 0 2065.68 1591.20
+export CORE_AREA = 2.76 2.72 2062.64 1588.48
+export MACRO_CHANNELS = 80 80 54 80 100
+export MACRO_ROW_PITCHES = 6
+export MACRO_HALO = 5
+# The keep-out comes from the rows cut at the macros alone; the macro placer adds none.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# POWER GRID
+# The met5 straps are the chip's: VDD and VSS alternate every 75.03 um from the first VDD
+# strap, whose centre lies on the south macro row's VDD rail.
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MET5_STRAP_PITCH = 150.05
+export MET5_STRAP_OFFSET = 8.35
+export MET5_STRAP_WIDTH = 1.6
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/placement.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_end.tcl
+export SCAN_CHAINS = 8
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# ROUTING
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
+
+# STAGE INPUTS
+# Hooks that the stock flow does not track: a change reruns the stage that reads it.
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

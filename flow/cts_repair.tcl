@@ -1,0 +1,10 @@
+# Port budgets count from the mean clock arrival at the registers, which exists only once
+# the tree is built, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose

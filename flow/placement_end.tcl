@@ -1,0 +1,92 @@
+set block [ord::get_db_block]
+set faults 0
+
+# DENSITY BLOCKAGES
+# The partial blockages steer global placement alone; the legalizer would take them as hard.
+set released 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+        incr released
+    }
+}
+utl::info FLW 940 "Released $released density blockages."
+
+# UNCONSTRAINED ENDPOINTS
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+if {[regexp {unconstrained endpoint} $text]} {
+    puts $text
+    utl::warn FLW 941 "Some endpoints have no timing constraint."
+    incr faults
+}
+
+# MACROS
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        utl::warn FLW 943 "Macro $name is not fixed."
+        incr faults
+    }
+    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+        utl::warn FLW 944 "Macro $name is not turned by a quarter."
+        incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        utl::warn FLW 945 "Macro $name leaves the core."
+        incr faults
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        utl::warn FLW 946 "Macro $name is off the manufacturing grid."
+        incr faults
+    }
+    foreach {other other_box} $macros {
+        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+            && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+            utl::warn FLW 947 "Macros $name and $other overlap."
+            incr faults
+        }
+    }
+    lappend macros $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach {name box} $macros {
+        if {[$row_box xMin] < [lindex $box 2] && [lindex $box 0] < [$row_box xMax]
+            && [$row_box yMin] < [lindex $box 3] && [lindex $box 1] < [$row_box yMax]} {
+            utl::warn FLW 948 "Row [$row getName] runs under macro $name."
+            incr faults
+        }
+    }
+}
+
+# SUPPLIES
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            utl::warn FLW 949 "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net."
+            incr faults
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
+        utl::warn FLW 950 "Supply $net is not one connected grid: $message"
+        incr faults
+    }
+}
+
+if {$faults > 0} {
+    utl::error FLW 951 "$faults placement checks failed."
+}
+utl::info FLW 952 "Placement checks passed."
