@@ -1,0 +1,58 @@
+lassign $argv out_dir sdc_file sram_lib sram_lef
+set sources [lrange $argv 4 end]
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+file mkdir $out_dir
+set_thread_count 4
+
+# LIBRARIES
+read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $sram_lib
+read_lef -tech $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $sram_lef
+
+# Scan flops stay out of the netlist so that the layout swaps every flop alike, and
+# enable flops would take the slower scan twin.
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*}
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
+
+# REGISTERS
+# Registers keep their names and are never joined, so the netlist can be proved against the RTL
+# register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+# Units stay apart in the netlist only by name, so that cells can be counted by unit. The kit's
+# model declares the SRAM's simulation parameters that the wrapper sets; the library cell takes
+# its place in the netlist.
+set_keep_hierarchy -all -across
+read_rtl -top roi_reducer {*}$sources $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesis aims 15% beyond the layout's late derate, for the wire and buffers that placement adds.
+set_timing_derate -late 1.20 -cell_delay
+synthesize
+
+# REPORTS
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/checks.txt
+
+set by_unit {}
+foreach cell [get_cells *] {
+    if {![regexp {^([^./]+)[./]} [get_name $cell] -> unit]} {
+        set unit top
+    }
+    dict incr by_unit $unit
+}
+set report [open $out_dir/cells_by_unit.txt w]
+foreach unit [lsort [dict keys $by_unit]] {
+    puts $report [format "%-20s %8d" $unit [dict get $by_unit $unit]]
+}
+puts $report [format "%-20s %8d" total [llength [get_cells *]]]
+close $report
+
+write_netlist -flat -paths $out_dir/roi_reducer.v
