@@ -6,6 +6,7 @@ SIGNOFF_CONFIG = signoff/roi_reducer.toml
 VECTORS = build/vectors
 
 include tools/flow.mk
+include tools/equiv.mk
 include tools/sim.mk
 
 .PHONY: ci model-test vectors bench signoff-ci clean
@@ -28,7 +29,7 @@ signoff-ci: vectors
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci xcheck
+ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck
 
 clean:
 	rm -rf build/*
