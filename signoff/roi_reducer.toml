@@ -48,3 +48,20 @@ reason = "Scan flip-flops, chains and lockup latches are added in the layout aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from ring_clk flip-flops to clk flip-flops."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.u_configuration_requester.request", "u_register_ring.u_configuration_sender.acknowledge", "u_register_ring.u_status_requester.request", "u_register_ring.u_status_sender.acknowledge"]
+reason = "Request and acknowledge of the configuration and status handshakes between clk and ring_clk, each through sync_2ff."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.u_configuration_sender.hold_data", "u_register_ring.u_status_sender.hold_data"]
+reason = "Holding registers of the two handshakes; the receiver loads them on the rising edge of its synchronized acknowledge only."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Both resets assert asynchronously and are released through reset_sync in their own clock domain."
