@@ -8,6 +8,7 @@ VECTORS = build/vectors
 include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .PHONY: ci model-test vectors bench signoff-ci clean
 
@@ -29,7 +30,7 @@ signoff-ci: vectors
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck
+ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,21 @@
+// Pin-level stand-in for the SRAM macro whose outputs stay unknown.
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+    clk0, csb0, web0, wmask0, addr0, din0, dout0,
+    clk1, csb1, addr1, dout1
+);
+  input         clk0;
+  input         csb0;
+  input         web0;
+  input  [3:0]  wmask0;
+  input  [8:0]  addr0;
+  input  [31:0] din0;
+  output [31:0] dout0;
+  input         clk1;
+  input         csb1;
+  input  [8:0]  addr1;
+  output [31:0] dout1;
+
+  // No read data in shift mode, so an SRAM output that reaches a chain shows as unknown.
+  assign dout0 = 32'bx;
+  assign dout1 = 32'bx;
+endmodule
