@@ -47,7 +47,7 @@
     "data": [
       "build/vectors"
     ],
-    "seconds": 23,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",

@@ -67,8 +67,10 @@ alpha            ``BLEND.ALPHA`` (Q1.8)
 seam_shift       ``BLEND.SEAM_SHIFT``
 registers        raw writes ``[address, value]``, numbers or hex strings, made after the fields above
 tiles            positions ``[x, y]`` of each tile's pixel (0, 0), of which a frame uses the first T
-scene            ``seed``, ``kind`` (``texture`` or ``extreme``), ``low`` and ``high`` pixel values, ``flat``
-                 and ``saturated`` tile lists, ``flat_value``, and ``match_motion`` for extreme scenes
+scene            ``seed``, ``kind`` (``texture``, ``extreme`` or ``ramp``), ``low`` and ``high`` pixel values,
+                 ``flat``, ``saturated`` and ``balanced`` tile lists, ``flat_value``, ``balanced_level`` and
+                 ``balanced_step``, ``match_motion`` for extreme scenes, ``gradient`` and ``texture`` for ramp
+                 scenes
 noise            amplitude of the uniform noise added to live pixels (default 16)
 seed             seed of the per-frame noise and stray beats
 knobs            ``stall_live``, ``stall_ref``, ``stall_cmp``, ``reset_kind``, ``reset_cycle`` (testbench only)
@@ -101,6 +103,18 @@ are divided by the dose ratio ``DOSE_GAIN / 4096``. Flat and saturated tiles hav
 around them and a uniform or full-scale live block. An extreme scene has its texture between 55,000 and 64,000 and
 raises each tile's window to 65,535 outside the block that the live tile matches. Every live pixel is then below
 its reference, and the bright border keeps that block the unique lowest SAD.
+
+A balanced tile has a live block at ``balanced_level`` (30,000 by default), whatever the frame's brightness, offset
+and noise, and a scene around it that holds ``balanced_level`` minus or plus ``balanced_step`` (1,000 by default)
+at random. Every candidate then scores the same SAD and the tile is ambiguous, but the pairs of the fit rescan
+differ from one candidate to the next, so the sums show which candidate the block took as the tile vector.
+The scene around a flat, saturated or balanced tile reaches ten pixels beyond the tile, so two such tiles must
+not be neighbours, or one would change the other's window.
+
+A ramp scene is the plane ``low + gx x + gy y`` over the canvas, with ``gradient`` = ``[gx, gy]`` (``[4, 6]`` by
+default), plus a uniform texture of up to ``texture`` (20 by default) either way. With a brightness of 1.0, no offset
+and little noise, a tile's vector stays unique while all its candidates score low SADs, so that a fault in a high
+bit of a score changes the vector.
 
 The stitch pass's reference stream is built as the DMA builds it. It is the model's output of the last completed
 frame moved by the frame's shift with edge repeat, or the full-field frame itself when no frame has completed since
@@ -149,14 +163,14 @@ or the next frame would take it for its own.
 Before it writes a case the generator checks the following, and stops with a message when one fails:
 
 * every tile lies inside the region of interest
-* a tile is ambiguous exactly when its scene makes it flat or saturated
+* a tile is ambiguous exactly when its scene makes it flat, saturated or balanced
 * each ``expect`` entry holds (vectors, median, shift, degenerate, g, o and o_rel ranges, clamped g_rel, saturated
   o_rel)
 * a second, independent pass of the model over the finished streams gives the same outputs and fits as the
   frame-by-frame build
 * every file fits the testbench's arrays of 2^18 entries
 
-Generating all cases takes about 2 seconds and writes 4.7 MB.
+Generating all cases takes about 2 seconds and writes 5.0 MB.
 
 Cases
 ~~~~~
@@ -169,8 +183,9 @@ Case          Frames Abandoned Live      Ref      Expected Cycles   Content
 ============= ====== ========= ========= ======== ======== ======== ==================================================
 workload      1      0         34,816    37,376   32,768   75,692   256 x 256, four tiles, reset configuration
 steady        4      0         14,336    16,896   12,288   61,104   steady scene 10% brighter, shift (3, -2), one tile
-fit_cases     3      0         50,688    66,048   38,400   290,052  odd and even dx, a 9-row motion, two saturated
-                                                                    tiles among four, sixteen tiles
+fit_cases     4      0         65,536    83,456   51,200   345,776  odd and even dx, a 9-row motion, two saturated
+                                                                    tiles among four, sixteen tiles with balanced
+                                                                    tiles, a ramp scene
 fit_extreme   6      0         15,360    19,200   12,288   85,512   o near -70,000, clamped g_rel, saturated o_rel,
                                                                     uniform and nearly uniform live tile
 stalls        2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
@@ -187,8 +202,14 @@ Notes on the cases:
 * In ``fit_cases`` frame 0 has tiles with dx = -7 and dx = 4 (DR-8). Tile 2 moves by (-8, +9), which is candidate
   289, one row beyond the search range (DR-9). Its model vector lies inside the range and has no relation to the
   motion. Frame 1 has two saturated tiles among four, so the median comes from two tiles and takes its dx and dy
-  from different tiles. Frame 2 has sixteen tiles with spread vectors and, with the two saturated tiles left out,
-  a median from fourteen.
+  from different tiles. Frame 2 has sixteen tiles with spread vectors. Tiles 6 and 13, one in each buffer, are
+  balanced, so with them and the two saturated tiles left out the median comes from twelve tiles. Frame 3 has four
+  tiles of a ramp scene with a noise of 2. The vectors of tiles 0 to 2, (-1, 0), (-1, -1) and (0, 7), are
+  candidates 143, 126 and 263. With the design plan's 30 lanes and candidate c = round x 30 + lane, they are
+  scored in rounds 4, 4 and 8 of lanes 23, 6 and 23. Each tile's lowest SAD is about 1,250 and its next lowest
+  more than ten times higher, and no candidate scores 2^17 or more. A lane whose compare loses or flips a high
+  bit of its score, or a lane that never scores, therefore leaves a wrong vector. Tile 3 is flat at 30,000, in
+  buffer 1.
 * In ``fit_extreme`` frame 0 gives g = 24,577 and o = -70,005 (DR-10). Frame 2 clamps g_rel at 65,535 and saturates
   o_rel at -262,144. After a new full-field mark frame 3 has a uniform live tile (num = 0, g = 0), frame 4 a nearly
   uniform one with g = 511, and frame 5 one with g = 1,148, which is not degenerate.
@@ -339,10 +360,12 @@ reset_snapshot resets        frames that abandon a bench frame with another conf
                              at once, and the run only notes the outcome. Each frame is checked by its
                              output, or by the tiles it takes before its solve
 reset_status   stream_errors a ring reset starting in each of 48 consecutive clk cycles, with the status    DR-3
-                             registers polled from the first ring_clk cycle after it ends. Core resets
-                             with the solve's values in place at four points, and in each of 48
-                             consecutive clk cycles with ``FRAMES`` and ``ERRORS`` set by bench
-                             frames. Every read gives the value from before the reset or 0
+                             registers polled from the first ring_clk cycle after it ends. The read
+                             whose command word arrives in that cycle must give 0, since no transfer
+                             started after the end can have reached the ring's copies by then. Core
+                             resets with the solve's values in place at four points, and in each of
+                             48 consecutive clk cycles with ``FRAMES`` and ``ERRORS`` set by bench
+                             frames. Every other read gives the value from before the reset or 0
 early          early_sof     early starts in the load, search, rescan, solve and stitch phases, and a
                              ``tuser`` right after the last stitch beat, which must wait and complete
 stream_errors  stream_errors misplaced ``tlast`` on both streams in both passes, reference ``tuser``
@@ -351,7 +374,9 @@ steady         steady        four frames of one steady scene after a full-field 
                              follows the model and ``dma_shift`` is 0 after the first frame
 fit            fit_extreme   an offset near -70,000, clamped g_rel, saturated o_rel, degenerate fits       DR-10
                              below and above G_MIN, and one tile per frame
-tiles          fit_cases     odd and even dx, a 9-row motion, saturated tiles and sixteen tiles            DR-8, DR-9
+tiles          fit_cases     odd and even dx, a 9-row motion, saturated and balanced tiles in both         DR-8, DR-9
+                             buffers, sixteen tiles, and a ramp scene whose vectors come late in their
+                             lanes
 registers      ring          reads of every address after reset and after the setup, a setup with unused
                              bits and out-of-range fields, writes of all ones, zeros and random values
                              to addresses 0x00 to 0x1F, ``FULL_FIELD`` writes of 0 and 1, packets for
@@ -359,8 +384,29 @@ registers      ring          reads of every address after reset and after the se
                              packets, and a ring reset
 ============== ============= =========================================================================== ============
 
-The runs take about 23 seconds of simulation together. The snapshot sweep is the longest at about 9 seconds.
+In the sign-off bench check the runs took 24 seconds of simulation together. The snapshot sweep was the longest at
+10 seconds and ``tiles`` the next at 5 seconds.
 
 The rescan and solve of a frame cannot be seen at the ports, so the ``early`` run places those early starts from
 the pulse delay measured on the case's first complete frame. The rescan start is 556 cycles before that frame's
 pulse and the solve start 40 cycles before it. Its search start is in the middle of the first tile's search.
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check caught 26 of the 30 mutants drawn over all modules, with two more proved equivalent, and
+17 of the 20 drawn in control logic. The balanced tiles of ``fit_cases`` catch a wrong bit in the window pixels of
+a buffer's search feed, which moves the vector of an ambiguous tile and so its rescan sums. The ramp frame catches a
+wrong high bit in a lane's compare and a lane that never scores. The first read after each ring reset in
+``reset_status`` catches status copies that the ring reset leaves in place.
+
+The seven survivors change nothing that a port can show, as far as we can tell from the RTL.
+
+* The ``ALPHA`` limit in the register ring stuck off. The stitch datapath applies the same limit to the snapshot.
+* The solver clearing its offset one phase early. The offset is still 0 when a degenerate fit stops early, and every
+  other solve sets it again before it is used.
+* The search schedule reading live pixels after the last row of the last round, and marking a tail segment valid
+  in the last round. Neither the extra reads nor the extra segment reach a lane that holds a candidate below 289.
+* A buffer that takes a loaded tile without being free, which the loader never allows, and two flip-flops without a
+  reset. A frame start clears the median flag before it is used, and the rescan's last flag is cleared by the clock
+  edges that the open clock gates give during a core reset.

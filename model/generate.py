@@ -100,13 +100,29 @@ def make_scene(spec, config, tiles):
     low = spec.get("low", 6000)
     high = spec.get("high", 30000)
     shape = (config.height + 2 * MARGIN, config.width + 2 * MARGIN)
-    canvas = rng.integers(low, high + 1, size=shape, dtype=np.int64)
-    flat_value = spec.get("flat_value", 20000)
+
+    # A ramp scene is a plane of small slope with a faint texture. Every shift of a tile then scores a
+    # low SAD, and a fault in a high bit of a score changes the tile vector.
+    if spec.get("kind", "texture") == "ramp":
+        slope_x, slope_y = spec.get("gradient", [4, 6])
+        texture = spec.get("texture", 20)
+        rows, columns = np.indices(shape, dtype=np.int64)
+        canvas = low + slope_x * columns + slope_y * rows
+        canvas += rng.integers(-texture, texture + 1, size=shape, dtype=np.int64)
+    else:
+        canvas = rng.integers(low, high + 1, size=shape, dtype=np.int64)
 
     for tile in spec.get("flat", []):
-        canvas[tile_region(tiles[tile], model.REACH + 2)] = flat_value
+        canvas[tile_region(tiles[tile], model.REACH + 2)] = spec.get("flat_value", 20000)
     for tile in spec.get("saturated", []):
         canvas[tile_region(tiles[tile], model.REACH + 2)] = model.PIXEL_MAX
+
+    # A balanced window holds two levels at random, one step below and one above its uniform live
+    # block. Every shift scores the same SAD, but the fit pairs differ from shift to shift.
+    for tile in spec.get("balanced", []):
+        region = canvas[tile_region(tiles[tile], model.REACH + 2)]
+        signs = 2 * rng.integers(0, 2, size=region.shape, dtype=np.int64) - 1
+        region[...] = spec.get("balanced_level", 30000) + spec.get("balanced_step", 1000) * signs
 
     # Extreme scenes raise the window around each tile's matching block to full scale.
     # With every live pixel below its reference the SAD is the window block's sum less a
@@ -161,6 +177,10 @@ def make_live(scene, frame, config, tiles, rng, noise):
         if tile in used:
             x, y = tiles[tile]
             value[y:y + model.TILE, x:x + model.TILE] = (spec.get("flat_value", 20000) * gain) // 4096 + offset
+    for tile in spec.get("balanced", []):
+        if tile in used:
+            x, y = tiles[tile]
+            value[y:y + model.TILE, x:x + model.TILE] = spec.get("balanced_level", 30000)
     value = np.clip(value, 0, model.PIXEL_MAX)
     for tile in spec.get("saturated", []):
         if tile in used:
@@ -213,7 +233,7 @@ def inject_errors(frame, beats):
 # INTENT CHECKS
 def check_intent(name, index, frame, scene, config, result):
     expect = frame.get("expect", {})
-    special = set(scene["spec"].get("flat", [])) | set(scene["spec"].get("saturated", []))
+    special = {tile for key in ("flat", "saturated", "balanced") for tile in scene["spec"].get(key, [])}
     for tile, search in enumerate(result.searches):
         if not frame.get("allow_ambiguous") and search.ambiguous != (tile in special):
             raise CaseError(f"{name} frame {index} tile {tile}: ambiguous is {search.ambiguous}")

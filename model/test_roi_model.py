@@ -153,6 +153,18 @@ def test_flat_tile_is_ambiguous():
     assert (search.candidate, search.dx, search.dy, search.ambiguous) == (0, -8, -8, True)
 
 
+def test_balanced_tile_is_rescanned_at_its_vector():
+    rng = np.random.default_rng(3)
+    window = 30000 + 1000 * (2 * rng.integers(0, 2, size=(48, 48), dtype=np.int64) - 1)
+    tile = np.full((32, 32), 30000)
+    search = model.tile_search(tile, window)
+    assert (search.candidate, search.sad, search.ambiguous) == (0, 1024000, True)
+    assert (search.sads == 1024000).all()
+    x, y = model.rescan_pairs(tile, window, search)
+    assert (x == window[:32, :32]).all() and (y == 30000).all()
+    assert model.pair_sums(x, y).sx != model.pair_sums(window[:32, 1:33], y).sx
+
+
 # MEDIAN
 def test_median_takes_lower_middle():
     searches = [vector(4, -2), vector(-7, 3), vector(1, 8), vector(-3, 0)]
