@@ -10,7 +10,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: ci model-test vectors bench signoff-ci clean
+.PHONY: ci model-test vectors bench signoff-ci fit-enables fit-enables-bad clean
 
 # MODEL AND VECTORS
 model-test:
@@ -29,8 +29,17 @@ bench: vectors
 signoff-ci: vectors
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# ENABLES FOR THE FUNCTIONAL CHANGE
+fit-enables: $(PLACED_DEF)
+	python3 tests/fit_enables/check_fit_enables.py $(PLACED_DEF)
+
+fit-enables-bad: $(PLACED_DEF)
+	mkdir -p build/checks
+	python3 tests/cases/deliberate_fault_merged_enable.py $(PLACED_DEF) build/checks/merged_enable.def
+	! python3 tests/fit_enables/check_fit_enables.py build/checks/merged_enable.def
+
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad
+ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad
 
 clean:
 	rm -rf build/*
