@@ -284,3 +284,20 @@ def test_abandoned_frame_stores_nothing(scene):
     assert last.solve.shift == (0, 0)
     assert last.solve.g_rel == model.ONE
     assert result.frames_register == (1 << 16) | 2
+
+
+# TILES OUTSIDE THE REGION OF INTEREST
+# A tile in the low-dose periphery fits the dose ratio into g, and the periphery comes out dark.
+# This is why the interface specification keeps every live tile inside the region.
+def test_tile_outside_region_carries_dose_ratio():
+    texture = np.arange(1024) % 64
+    full_field = 4000 + 4 * texture
+    live = full_field // 4
+    g, o, degenerate = model.solve(model.pair_sums(full_field, live))
+    assert (g, o, degenerate) == (model.ONE // 4, 0, False)
+    g_rel, o_rel = model.relative_correction(g, o, degenerate, model.ONE, 0)
+    config = model.Config(64, 32, 1, 0, 0, 0, 0, 4 * 4096, 64, 0, 0)
+    out = model.stitch_pixels(config, np.full((32, 64), 1000), np.full((32, 64), 4000), g_rel, o_rel)
+    assert out[0, 0] == 1750
+    from_full_dose = model.stitch_pixels(config, np.full((32, 64), 1000), np.full((32, 64), 4000), model.ONE, 0)
+    assert from_full_dose[0, 0] == 4000
