@@ -1,10 +1,15 @@
 Design review
 =============
 
-Each row below is a fault that a review of the plan showed with a failing case. Rows DR-1 to DR-12 come from the
-review before design work began and rows R2-1 to R2-5 from the review of the revised plan. The fixes are in the
-design plan or the interface specification. No bench or layout run exists yet, so every run named below is
-planned, and a row counts as covered only once its run is recorded in runs/.
+Each row below is a fault that a review of the plan showed with a failing case. Rows DR-1 to DR-12 come from the review
+before design work began and rows R2-1 to R2-5 from the review of the revised plan. Rows A-1 to A-6 are later changes of
+the architecture, each with the case that called for it or, where none was recorded, what it costs. The fixes are in the
+design plan or the interface specification.
+
+Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass. The
+sign-off coverage run gave 99.0% of lines and 97.6% of branches, and the mutant check caught 26 of 30 mutants over all
+modules and 17 of 20 in control logic. Layout runs are named by their record in runs/. A run marked planned has not
+been made.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +24,10 @@ planned, and a row counts as covered only once its run is recorded in runs/.
      - 256 x 256 with four tiles and an always-ready DMA: at cycle 14,464 the load of tile 2 and the rescan of tile
        0 both use port 0 of buffer 0, and the rescan reads tile 2's pixels.
      - high
-     - The loader starts on a buffer only once that buffer's rescan has ended. Rescan and load take 1,664 of the
-       13,312 cycles of the other buffer's search.
-     - Planned: test=workload, fit sums against the model, with an assertion that no macro is read and written in
-       one cycle.
+     - The loader starts on a buffer only once that buffer's rescan has ended. Rescan and load take 1,673 of the
+       10,292 cycles of the other buffer's search.
+     - test=workload and test=tiles, fit sums against the model with four and sixteen tiles. No assertion inside
+       the block checks that a macro is never read and written in one cycle.
    * - DR-2
      - A steady scene 10% brighter than the full-field frame fits g = 1.1 on every frame. With ALPHA = 1/8 the
        recursive periphery climbs towards 3.7 times the full-field level and clamps after about 16 frames, and a
@@ -30,8 +35,7 @@ planned, and a row counts as covered only once its run is recorded in runs/.
      - high
      - The block stores the last completed frame's median, g and o and applies only g_rel, o_rel and the change of
        the median on ``dma_shift_*`` (6 bits). A full-field mark resets the stored values.
-     - Planned: test=steady, four frames of one scene, with the periphery against the model and a zero shift after
-       the first frame.
+     - test=steady.
    * - DR-3
      - The ring acknowledges a configuration request and ``ring_rst_n`` asserts 20 ns later, before the core has
        seen the acknowledge. The core then runs a frame on reset or mixed configuration bits. A core reset during a
@@ -39,73 +43,75 @@ planned, and a row counts as covered only once its run is recorded in runs/.
      - high
      - The data cross from holding registers that the sender loads on the request and that no reset clears. The
        receiver loads only on the rising edge of the synchronized acknowledge.
-     - Planned: test=resets, each reset alone in every cycle of a snapshot and of a status transfer, the frame using
-       the old or the new set as a whole.
+     - test=reset_both, test=reset_snapshot and test=reset_status.
    * - DR-4
      - ``rst_n`` is low for 8 cycles while the acknowledge is high, and a start of frame follows in the first cycle
        after reset. The requester takes the stale acknowledge and loads data that were never sent for it.
      - high
-     - The acknowledge synchronizer resets to 1, a request waits until it reads 0, and the minimum reset lengths (16
-       ``clk``, 4 ``ring_clk`` cycles) cover the round trip.
-     - Planned: test=resets, each reset at its minimum length during an acknowledged handshake, with a start of
-       frame right after it.
+     - The acknowledge synchronizer resets to 1, a new request waits for two low samples of the acknowledge, and
+       the minimum reset lengths (16 ``clk``, 4 ``ring_clk`` cycles) cover the round trip.
+     - test=reset_alone, test=reset_both and test=reset_snapshot. test=reset_both shows the minimum lengths to be
+       long enough.
    * - DR-5
      - With the platform's met5 straps every 27.2 um, a VDD strap on a rotated macro's VDD rail leaves its VSS rail
        8.84 um from any VSS strap. No macro connects, and the grid and IR checks fail.
      - high
      - The chip's pattern (VDD and VSS every 75.03 um, pair pitch 150.05 um) is in the integration notes, and the
        floorplan places both macro rows from it, six pair pitches apart.
-     - Planned: the first placed run, with sign-off's macros, grid and ir checks and the floorplan check of the row
-       alignment.
+     - R02, the floorplan check finds a met5 strap on each supply rail of all eight macros. Planned: sign-off's
+       macros, grid and ir checks.
    * - DR-6
      - Capture flip-flops at the channel mouth would put about 570 um of wire on ``dout0[31]``, about 79 fF against
        the pin's 27.56 fF, and the address drivers too far from their pins for their slew.
      - high
      - A capture column along each data edge with every flip-flop within 100 um of wire of its pin, the final
        drivers at the pins, and only the read stage at the hub.
-     - Planned: the electrical check of the first full run and the floorplan check of each capture flip-flop's
-       distance to its pin.
+     - R02, all 256 capture flip-flops within 100 um of wire of their pins. Planned: the electrical check, which
+       has no routed database to read yet (R05).
    * - DR-7
      - If 24 lanes came to 38,000 cells, the rule of the value nearest 37,000 cells would pick 22 lanes, 14 rounds
        and 92,076 cycles for the workload, over the limit of 90,000.
      - medium
      - A parameter check holds ``LANES`` to 23 .. 32.
-     - Planned: test=workload with its frame_cycles figure, and the parameter check seen to fail once at 22 lanes.
+     - test=workload, frame_cycles 75,852 at 30 lanes. The check stops synthesis and the Verilator build at 22 and
+       33 lanes, seen in a unit test and not recorded in runs/.
    * - DR-8
      - At dx = -7 a rescan row needs window words 0 to 16 from one port in 16 cycles, so a tile's rescan takes 544
        cycles.
      - medium
-     - A one-word carry and a prefetch of the next row's first word from the next window macro keep every row at 16
+     - A one-word carry and a read of the next row's first word from the next window macro keep every row at 16
        cycles.
-     - Planned: test=fit_cases, fits at odd and even best dx against the model, with the rescan's cycle count.
+     - test=tiles, fits at odd and even best dx against the model.
    * - DR-9
      - At 24 lanes the last round holds candidates 288 to 311. Candidate 289 (dy = +9) reads window row 48, which is
        never written, and can win for a motion of 9 px.
      - medium
-     - Lanes whose candidate is 289 or more are clock-gated for the round and left out of the compare.
-     - Planned: test=fit_cases, a tile moved by 9 rows, whose vector stays within +-8 and equals the model's.
+     - Lanes whose candidate is 289 or more are clock-gated for the round and left out of the compare. At 30 lanes
+       these are lanes 19 to 29 of the last round.
+     - test=tiles, a tile moved by 9 rows.
    * - DR-10
      - g = 1.5 with a mean reference of 60,000 and a mean live level of 20,000 gives o = -70,000, which wraps in 17
        bits.
      - medium
      - o and o_rel are 19-bit signed and saturate, and the prediction is clamped after the offset is added.
-     - Planned: test=fit_extreme.
+     - test=fit.
    * - DR-11
      - With the lanes and the sequencer between the hubs, about 11,800 cells sit in 192,700 um2 (72%), and the
        ring's 3,800 cells in the west margin's north half (82%), while channels A to C stay near 8%.
      - medium
-     - Units are spread by area. The plan's region table keeps every region at or below 57.1% of its placeable area
-       and the fitter's input region at 51.7%.
-     - Planned: the floorplan check of the density of each region on the first placed database, and that run's
-       congestion map.
+     - Units are spread by area, at most 60% in each region that the floorplan check measures and 55% within 60 um
+       of the fitter's accumulate enables. The flow holds these limits with partial placement blockages.
+     - R03, every region within 60% and 53.8% around the enables. Fenced in lane order, 30 lanes fill the lane row
+       to 60.5% (R03).
    * - DR-12
      - With 128 captured bits leaving each hub, about 323 horizontal wires cross the central channel between hub A
        and channel B against 255 usable met3 tracks.
      - medium
-     - Each hub sends an 80-bit lane feed, the write addresses are counted at the hubs, the feed select and the
-       fitter's input stage sit at hub C, and the lane row has no power via stacks. The plan counts 266 long wires
-       on met3 (83% of its tracks) and keeps the loader's one-word path in reserve.
-     - Planned: global routing of the first full run with no overflow, and its congestion map.
+     - Each hub sends a lane feed in place of its captured words, and the lane row was to have no power via
+       stacks. As built the feed is 112 bits wide, the fitter takes the captured words as well (A-2), and the grid
+       has a via stack on every rail of the central channel at every met4 strap.
+     - Not met. Global routing lacks 73,261 tracks on R02's placement, at least 43,323 on every placement of R03
+       and 62,077 on the clocked design (R05), with their congestion maps.
    * - R2-1
      - Tiles outside the region of interest: with DOSE_GAIN 4, ALPHA 0.25, a full-field level of 4,000 and a
        peripheral live level of 1,000, the fit carries the dose ratio and the blend gives 1,750 in place of 4,000.
@@ -119,25 +125,71 @@ planned, and a row counts as covered only once its run is recorded in runs/.
      - medium
      - The base RTL masks each pixel's operands and count with its own enable, and both enable pipelines and every
        bit of N are kept registers through synthesis.
-     - Planned: a check of the synthesized netlist that both enable registers survive, and the bench's fits
-       (test=fit_cases).
+     - test=fit and test=tiles. Both enable registers are in the netlist of R02's synthesis, read once by hand. No
+       standing check looks for them.
    * - R2-3
      - A flat or saturated tile scores the same at every candidate and votes (-8, -8), the lowest candidate, which
        can pull the median.
      - high
      - A tile whose best score is reached by more than one candidate is ambiguous and left out of the median. With
        no tile left, the previous median stands.
-     - Planned: test=fit_cases, with two saturated tiles.
+     - test=tiles, with two saturated tiles among four and balanced tiles among sixteen.
    * - R2-4
      - A fit with g = 0, or nearly 0, becomes g_prev, and the next frame divides by it for g_rel.
      - high
      - g below G_MIN (1,024) makes a degenerate fit: that frame uses g_rel = 1 and o_rel = 0 and leaves the stored
        values unchanged. g_rel saturates.
-     - Planned: test=fit_extreme, with a uniform live tile.
+     - test=fit, with a uniform and a nearly uniform live tile.
    * - R2-5
      - A live ``tuser`` right after a frame's last stitch beat, with the compositor stalled, abandons a frame that
        is only draining its output.
      - medium
      - A live ``tuser`` is early only before the frame's last live stitch beat is accepted. After that the new frame
        waits at the input until the old one has drained and stored its values.
-     - Planned: test=early_sof, with a ``tuser`` right after the last stitch beat and the compositor stalled.
+     - test=early, with a ``tuser`` right after the last stitch beat.
+   * - A-1
+     - The first synthesis gave 34,086 cells at 24 lanes and 37,101 at 30 (R01). The rule of the value nearest
+       37,000 cells picks 30 lanes, for which the plan's lane tables, cycle budget, regions and clock gates were not
+       written.
+     - medium
+     - ``LANES`` is 30: ten rounds, 10,292 cycles a search and 11 lanes gated in the last round. The plan is
+       redone for 30 lanes.
+     - R01, R02, test=workload and test=tiles.
+   * - A-2
+     - Each tap of the search takes its right neighbour or one fixed segment feed, so each of a round's three
+       segments needs its own stream pixel and its own preload pixel. The 80-bit feed of the plan (64 bits in the
+       fix of DR-12) carries one preload pixel.
+     - high
+     - Each hub sends 112 bits to the lanes: the live pixel, three stream pixels and three preload pixels. The
+       fitter takes the captured words of both buffers (128 bits each). The design plan counts the wires that then
+       cross the central channel east of hub A.
+     - test=workload and test=tiles for the function. Global routing overflows, as for DR-12 (R05).
+   * - A-3
+     - A beat counts as accepted once it enters an input skid buffer, which takes beats whenever it has room. A
+       ``tuser`` beat could then enter before its frame's snapshot, or a stitch beat before the shift pulse.
+     - high
+     - Each input buffer has a hold input that keeps its ``tready`` low. The loader holds the live buffer until a
+       waiting beat may be taken and the reference buffer outside a frame.
+     - The frame start and stitch order checks of every bench run, with test=early and test=stalls.
+   * - A-4
+     - A register behind a closed clock gate that is cleared by its own logic rather than by the reset, such as the
+       rescan's last flag, keeps its value through a core reset.
+     - medium
+     - Every clock gate is open while its reset is asserted, so the registers behind it see clock edges in reset.
+     - test=reset_alone and test=reset_both, core resets in mid-traffic.
+   * - A-5
+     - The search, rescan, median and solve have no abort. If an early start cleared them and began the next frame
+       at once, a late vector would land in the next frame's vector store and late sums in its fit.
+     - high
+     - After an abandon the next frame waits until a running search, rescan, median or solve has ended, up to one
+       search (10,292 cycles).
+     - test=early, early starts in every phase.
+   * - A-6
+     - The reduction reads the lanes one a cycle through a 30-way select of 31 bits in place of the planned compare
+       chain along the lanes, so the select's wires span the whole lane row. Taking its 1,356 cells out of a
+       placement lowered the overflow from 176,183 to 110,729 tracks (R03).
+     - high
+     - None yet. A compare chain that passes each lane's best score to the next lane, one lane a cycle, would take
+       the select off the row.
+     - test=tiles, whose ramp frame catches a lane that loses a high bit of its score. Global routing overflows, as
+       for DR-12 (R05).

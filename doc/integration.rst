@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-``roi_reducer`` is a hard block of 2,065.68 x 1,588.84 um with eight SRAM macros in two rows and a 217.2 um channel
-between them. It owns met1 to met4, for its signals and for its own power grid with met4 straps in its channels and
-margins. The chip owns met5. The block relies on the chip's met5 straps for all of its power and draws them in its
-own layout at exactly the chip's positions, as its supply pins. The design and its derivations are in the design
+``roi_reducer`` is a hard block of 2,065.68 x 1,591.20 um with eight SRAM macros in two rows and a 217.2 um channel
+between them. It owns met1 to met4, for its signals and for its own power grid with met4 straps in its channels, margins
+and central channel. The chip owns met5. The block relies on the chip's met5 straps for all of its power and draws them
+in its own layout at exactly the chip's positions, as its supply pins. The design and its derivations are in the design
 plan, and what is seen at the ports and registers is in the interface specification.
 
 Positions below are in micrometres from the block's south-west die corner, in the block's own orientation.
@@ -71,7 +71,8 @@ SRAM placement
 --------------
 
 The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall. The table gives their lower-left corners
-from the plan's columns, to be replaced by the measured placement from runs/.
+as placed in R02 and kept through R05, read from the placed DEF. The floorplan script fixes them on the plan's
+columns.
 
 ================================= ====== =================== ===== ====== =========== ==================
 Instance                          Buffer Role                Row   Column Orientation Lower left, um

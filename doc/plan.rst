@@ -7,92 +7,138 @@ frame from up to sixteen 32 x 32 tiles, and then equalizes the low-dose peripher
 with the persisted periphery. What is seen at the ports and registers, including the arithmetic and its rounding, is
 given in the interface specification. This plan gives the design behind it.
 
-Nothing has been synthesized or placed yet. Every cell count, density, power and IR figure below is an estimate, and
-every figure that rests on the SRAM's typical-only Liberty view is marked as one.
+The RTL is built with 30 lanes and passes the twelve bench runs. It has been synthesized (R01), placed (R02, R03)
+and given its clock trees (R04), but global routing overflows (R05), so nothing has been routed. Cell counts, cycle
+counts and layout figures below are measured and name the run or bench run that made them. Power and IR drop are
+still estimates, and every figure that rests on the SRAM's typical-only Liberty view is marked as one.
 
 Frame sequence
 --------------
 
 A frame starts when the live beat at the input carries ``tuser``. The sequencer first takes the configuration
-snapshot and then runs a tile pass and a stitch pass.
+snapshot (12 to 16 ``clk`` cycles) and then runs a tile pass and a stitch pass. While no frame is in progress, live
+beats without ``tuser`` are accepted and discarded.
 
 Tile pass
 ~~~~~~~~~
 
 Tile t goes into buffer t mod 2. The loader writes the tile's 512 live beats into the buffer's tile macro and the
-1,152 beats of its 48 x 48 window into the three window macros, taking the two streams in parallel. Buffer 0 is free
-for tile 0 and buffer 1 for tile 1 at once. For t >= 2 the loader starts on a buffer only once the fit rescan of
-tile t-2 has left it. Rescan and load together take 512 + 1,152 = 1,664 cycles of the 13,312-cycle search that runs
-in the other buffer meanwhile.
+1,152 beats of its 48 x 48 window into the three window macros, taking the two streams in parallel. Each buffer
+steps through load, full, search, searched, rescan and free, and takes its next tile only when free. Buffer 0 is
+free for tile 0 and buffer 1 for tile 1 at once, so tile t+1 loads while tile t is searched, and tile t is rescanned
+while tile t+1 is searched.
+
+Search
+~~~~~~
 
 The search scores the 289 candidates (dy, dx in -8 .. +8) in rounds of ``LANES`` candidates, candidate c = round x
-LANES + lane. A round streams the tile's 1,024 live pixels in raster order, one a cycle, and every lane adds the
-absolute difference between the live pixel and its own reference pixel into a 26-bit accumulator. The number of
-rounds is ceil(289 / LANES):
+LANES + lane. In a round every lane adds the absolute difference between each live pixel and its own reference
+pixel into a 26-bit accumulator, one pixel a cycle, so a round takes 1,024 cycles. The number of rounds is
+ceil(289 / LANES):
 
-======== ====== =============
-LANES    Rounds Cycles a tile
-======== ====== =============
+======== ====== ================
+LANES    Rounds Rounds x 1,024
+======== ====== ================
 23, 24   13     13,312
 25, 26   12     12,288
 27, 28   11     11,264
 29 to 32 10     10,240
-======== ====== =============
+======== ====== ================
 
-At 24 lanes the last round holds candidates 288 to 311, of which only 288 is real. The other 23 lanes are
-clock-gated for that round and take no part in the compare. At the end of a tile the lanes' best scores are reduced
-to the tile vector and its ambiguity flag (a second candidate with the winning score).
+``LANES`` is 30 (R01). A search takes rounds x 1,024 + 33 + V cycles from ``search_start`` to ``vector_valid``,
+where V is the number of lanes still valid in the last round. At 30 lanes the last round holds candidates 270 to
+299, of which 19 are real. The other 11 lanes are clock-gated for that round and take no part in the compare, and a
+search takes 10 x 1,024 + 33 + 19 = 10,292 cycles. At its end the lanes' best scores are reduced to the tile vector
+and its ambiguity flag (a second candidate with the winning score).
 
-After its search, tile t is read again at its own vector, two pixels a cycle (512 cycles), while tile t+1 is
-searched in the other buffer. The fitter accumulates N, Sx, Sy, Sxx and Sxy over every tile of the frame.
+A search runs row by row, 32 cycles for each live row and 32 rows a round. The candidates of a round are
+consecutive, so its lanes form up to three segments of equal dy: a head from lane 0, a full middle of 17 lanes when
+it fits, and a tail that ends at the last lane. Each lane holds its reference pixel in a tap T, and each tap takes
+either its right neighbour or one fixed segment feed. A segment's end lane takes one window pixel a cycle from the
+feed, and T shifts toward lane 0 within the segment.
+
+Each segment streams 16 words a row from the window macro that holds its row, one read every other cycle, and the
+tile macro gives one live word every other cycle. During row r the window macros also preload, for each segment, up
+to 9 words of row r + 1 into the lanes' shadow entries S, in the cycles that the streams leave free. During row 31
+they preload the next round's segments. T takes S at every change of row and of round, so neither costs a cycle. A
+window macro thus serves at most 16 + 9 = 25 reads in a row.
+
+Fit rescan
+~~~~~~~~~~
+
+After its search, tile t is read again at its own vector while tile t+1 is searched in the other buffer. The
+rescan's addresses come from flip-flops. In the first cycle after ``rescan_start`` it reads only the first window
+word of the first row. Then it takes two pixels a cycle for 512 cycles, 16 cycles a row. In each of these cycles it
+reads the tile word at row x 16 + col / 2 and, from window macro R mod 3, the window word at (R / 3) x 24 + f + k +
+(dx odd), with R = r + 8 + dy, f = (8 + dx) / 2 and k = col / 2. In a row's last cycle it also reads the first word
+of the next row from the next macro. For an odd dx a one-word carry register gives the pair its first pixel from the
+word before.
+
+Data are used two cycles after their address. The fitter's pipeline has an input stage (the pixels and the enables
+``fit_enable_0`` and ``fit_enable_1``), two product stages, a pair-sum stage and the accumulate into N, Sx, Sy, Sxx
+and Sxy over every tile of the frame. ``rescan_done`` comes 521 cycles after ``rescan_start``. For t >= 2 the loader
+starts on a buffer only once the rescan of tile t-2 has left it, so rescan and load together take 521 + 1,152 =
+1,673 cycles of the 10,292-cycle search that runs in the other buffer meanwhile.
 
 Median and solve
 ~~~~~~~~~~~~~~~~
 
-When the last rescan has ended, the block takes the per-component median of the unambiguous tile vectors, solves the
-gain and offset once with a sequential datapath, forms the relative correction against the stored values of the last
-completed frame and pulses ``dma_shift_valid`` with the change of the median. We allow about 300 cycles for the
-median and the solve together.
+The median unit takes the per-component median of the unambiguous tile vectors in a serial sweep of about 274
+cycles. It runs during the last rescan and adds no cycles. When the last rescan has ended the solver computes g, o,
+g_rel and o_rel with one shared 64-bit adder, which does both the shift-and-add multiplies and the restoring
+divisions. It takes 189 cycles from ``solve_start`` to ``solve_done``, 99 when the fit is degenerate by N, den or num
+and 154 when g < G_MIN. The sequencer then pulses ``dma_shift_valid`` with the change of the median.
 
 Stitch pass
 ~~~~~~~~~~~
 
 The live stream brings the whole frame and the reference stream the persisted periphery, already moved by the frame
-shift. The stitch datapath takes one beat of each together and computes both pixels of the beat in two equal
-pipelines. Output beats go to the compositor through ``output_stream``. The frame is complete when its last output
-beat has been accepted. Its stored values are written then, and the next frame may start.
+shift. The stitch datapath takes one beat of each together, one beat a cycle, and computes both pixels of the beat
+in two equal pipelines, 11 cycles from accepting a beat to ``out_valid``. A stall stops the datapath's clock gate.
+Inside the region of interest the gain is forced to 1.0 and the seam weight to 0, so the same pipeline returns the
+live pixel. Output beats go to the compositor through ``output_stream``. When the last live stitch beat has been
+accepted the sequencer waits for the output to drain, then commits the frame: its stored values are written and it
+is counted, and the next frame may start.
+
+Both input skid buffers have a hold input that keeps their registered ``tready`` low. A beat counts as accepted once
+it enters the buffer, so the loader holds the live buffer against a ``tuser`` beat before its snapshot, a stitch beat
+before the shift pulse and any beat after the frame's last one. The reference buffer is held outside a frame.
 
 Early start of frame
 ~~~~~~~~~~~~~~~~~~~~
 
 The sequencer counts a frame as in progress from its first accepted beat until its last live stitch beat has been
-accepted. A live ``tuser`` that waits at the input in that time abandons the frame. The loader, the search, the
-fitter's sums and the input side of the stitch datapath are cleared, while output beats already in the stitch
-pipeline drain to the compositor. A ``tuser`` that arrives after the last live stitch beat waits at the input until
-the frame has drained and stored its values. The interface specification gives the outcome at the ports.
+accepted. A live ``tuser`` that waits at the input in that time abandons the frame, and the loader stops taking the
+frame's beats. The search, rescan, median and solve have no abort, so a running one ends first, and stitch beats
+already accepted drain to the compositor. Only then does the next frame take its snapshot, and its start clears the
+loader, the vector store and the fitter's sums. An early start during a search can therefore wait for up to one
+search. A ``tuser`` that arrives after the last live stitch beat waits at the input until the frame has drained and
+stored its values. The interface specification gives the outcome at the ports.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-With every stream always ready, a frame takes 1,152 + T x 13,312 + 512 + 300 + H x W / 2 cycles at 24 lanes, plus
-small overheads: the configuration snapshot (about 4 ``ring_clk`` cycles, 15 ``clk`` cycles), a few cycles of read
-latency at the start of each tile's search, and the depth of the stitch and output pipelines.
+With every stream always ready, the steps below follow one another. The loads after the first and every rescan but
+the last overlap a search, and the median overlaps the last rescan.
 
 ================================ ================ ===================
 Term                             256 x 256, T = 4 1024 x 1024, T = 16
 ================================ ================ ===================
+snapshot, at most                16               16
 first load (window, 1,152 beats) 1,152            1,152
-search, 13,312 a tile            53,248           212,992
-last rescan                      512              512
-median and solve                 300              300
+search, 10,292 a tile            41,168           164,672
+last rescan                      521              521
+solve                            189              189
 stitch pass, H x W / 2           32,768           524,288
-overheads (estimate)             50               110
-total                            about 88,000     about 739,400
+stitch pipeline                  11               11
+sum                              75,825           690,849
+measured                         75,852           690,896
 ================================ ================ ===================
 
-The workload (256 x 256, four tiles) thus has about 2,000 cycles of margin against the specification's limit of
-90,000. The 1024 x 1024 frame takes 9.9 ms at 75 MHz. The requirement's own estimate of about 754,000 cycles (10.1
-ms) leaves some 14,600 cycles for stalls, and either figure is under a third of the 33 ms frame period.
+The measured figures are the ``frame_cycles`` of bench run test=workload and of the tests/frame_1024 check. The
+other 27 and 47 cycles go to the hand-offs between the steps. The workload thus has 14,148 cycles of margin against
+the specification's limit of 90,000. The 1024 x 1024 frame takes 9.2 ms at 75 MHz, under a third of the 33 ms frame
+period.
 
 Memories
 --------
@@ -109,9 +155,9 @@ b      window 0, 1, 2 window row r in macro r mod 3 (r / 3) x 24 + col / 2 384 e
 ====== ============== ============================= ====================== ==========
 
 A word holds the pixel at an even column in bits 15:0 and the next pixel in bits 31:16, as on the streams.
-Interleaving the window rows over three macros lets a search round read the three consecutive window rows that its
-candidates can span, and lets the rescan read one row while it prefetches the next from another macro. Each window
-macro serves at most one streaming segment (0.5 word a cycle) and one shadow preload (under 0.5 word a cycle).
+Interleaving the window rows over three macros lets a search round stream the three consecutive window rows that its
+segments span, one from each macro, and lets the rescan read one row while it takes the next row's first word from
+another macro.
 
 Read data leave a macro after the falling edge of its clock and are captured by a flip-flop at the pin on the next
 rising edge, with no logic between. A read therefore has one cycle of latency.
@@ -119,63 +165,66 @@ rising edge, with no logic between. A read therefore has one cycle of latency.
 Units
 -----
 
-=================== =========================================================================== ================
-Unit                Function                                                                    Cells (estimate)
-=================== =========================================================================== ================
-``stream_input``    skid buffers on both DMA streams, registered ``tready``                     400
-``tile_loader``     beat counting, ``tlast`` checks, words and strobes to the hubs              1,400
-``tile_buffer`` x 2 four ``sram_512x32``, capture and write columns, write counters, read stage 2 x 1,200
-``sad_array``       ``LANES`` x ``sad_lane``, reference chain, feed select, reduction, median   12,000
-``gain_fitter``     input stage, four 16 x 16 products, sums, sequential solver                 8,000
-``stitch_datapath`` two ``stitch_pixel`` pipelines, ROI and seam geometry                       7,500
-``output_stream``   compositor skid buffer                                                      300
-``sequencer``       frame and pass control, early start of frame                                800
-``register_ring``   ring node, registers, snapshot and status crossings, counters               3,800
-``pass_through``    two 72-bit register stages                                                  250
-total                                                                                           36,850
-=================== =========================================================================== ================
+=================== ============================================================================== ===========
+Unit                Function                                                                       Cells (R01)
+=================== ============================================================================== ===========
+``stream_input``    skid buffers on both DMA streams, registered ``tready`` with a hold input      376
+``tile_loader``     beat counting, ``tlast`` checks, port admission, words and addresses       668
+``tile_buffer`` x 2 four ``sram_512x32``, capture columns, clock gates, search read stage           845, 843
+``sad_array``       ``LANES`` x ``sad_lane``, taps and shadow, schedule, reduction, median         17,915
+``gain_fitter``     rescan addresses, input stage, four 16 x 16 products, sums, sequential solver  7,257
+``stitch_datapath`` two ``stitch_pixel`` pipelines, ROI and seam geometry                          6,387
+``output_stream``   compositor skid buffer                                                         218
+``sequencer``       frame and buffer states, early start of frame, frame counters                  651
+``register_ring``   ring node, registers, snapshot and status handshakes                           1,481
+``pass_through``    two 72-bit register stages                                                     144
+top level           reset synchronizers and glue                                                   316
+total                                                                                              37,101
+=================== ============================================================================== ===========
 
-A lane is about 450 cells, so ``LANES`` moves the total by about 450 a lane. ``LANES`` is held to 23 .. 32 by a
-parameter check, since 22 lanes would need 14 rounds and 92,076 cycles for the workload. It is set after the first
-synthesis to the value in that range that brings the block nearest 37,000 cells.
+A lane adds about 500 cells. ``LANES`` was set after the first synthesis to the value in 23 .. 32 that brings the
+block nearest 37,000 cells (R01). A parameter check holds it to that range, since 22 lanes would need 14 rounds and
+92,076 cycles for the workload. The check stops synthesis and the Verilator build at 22 and 33 lanes, which a unit
+test showed and runs/ does not record. The flow's own synthesis of the same RTL gives 38,266 cells (R02).
 
 Tile buffers. Each macro has its own clock gate and a column of 32 capture flip-flops along its data edge, each
 within 100 um of wire of its ``dout0`` pin, with the final drivers of ``addr0``, ``din0``, ``wmask0``, ``csb0`` and
-``web0`` at their pins too. The loader sends each buffer its live and reference words with four strobes, and the
-write address counters stand at the hub, so the write path needs no address wires. The read stage at the hub turns
-the four captured words into one lane feed of 80 bits: the live pixel, one pixel for each of the three streaming
-segments and one shadow preload pixel. During a rescan the same wires carry the aligned live word and window word
-(64 bits), and the carry word for an odd dx stays at the hub.
+``web0`` at their pins too. The loader sends both buffers its live and reference words with their write addresses
+and four strobes. The read stage at the hub turns the captured words into a lane feed of 112 bits: the live pixel,
+and one stream pixel and one preload pixel for each of the three segments. The SAD array selects the searched
+buffer's feed. The fitter takes the captured words of both buffers, 128 bits each, and selects the rescanned
+buffer's words itself.
 
-SAD array. ``sad_lane`` registers the absolute difference of its two pixels and adds it to its 26-bit accumulator in
-the next cycle. Over its rounds it keeps its best score, its candidate and a tie flag, set when a later candidate of
-the same lane reaches the same score. Each lane has a clock gate, off while the lane is idle and in a round where
-its candidate is 289 or more. The reference chain runs through the lanes in lane order with a shadow copy that is
-loaded a row ahead, so a change of live row costs no cycle. The feed select at hub C passes the searched buffer's
-feed back along the lanes and the other buffer's feed to the fitter. A compare chain along the lanes ends at the
-reduction in channel B, which keeps the lowest score, the lowest candidate among equal scores and the ambiguity
-flag. The median unit holds up to sixteen vectors and leaves the ambiguous ones out.
+SAD array. ``sad_lane`` registers the absolute difference of its two pixels and adds it to its 26-bit accumulator in the
+next cycle. Over its rounds it keeps its best score, its round and a tie flag, set when a later candidate of the same
+lane reaches the same score. Each lane has a clock gate, off while the lane is idle and in a round where its candidate
+is 289 or more. Each lane's shadow entry has its own gate, open only when the entry shifts, so the entry needs no hold
+multiplexer. After the last round the reduction reads the lanes one a cycle through a lane select and keeps the lowest
+score, the lowest candidate among equal scores and the ambiguity flag. The lane select is a 30-way multiplexer of 31
+bits, in place of the compare chain along the lanes that was first planned. The median unit holds up to sixteen vectors
+in a store with its own clock gate and leaves the ambiguous ones out.
 
-Gain fitter. The input stage, beside hub C, registers two per-pixel enables, one for each pixel of the rescan word.
-Each masks its own pixel's operands and adds its own count to N. Both enable pipelines and all 15 bits of N are kept
-registers through synthesis, so that the pending ECO, which rewrites these enables, finds them apart. The four
-products are the squares of the two reference pixels and the products of each reference pixel with its live pixel.
-They take two stages each and feed sums of 15 (N), 31 (Sx, Sy) and 47 bits (Sxx, Sxy). The solver uses one shared
-multiplier and a restoring divider for g, o, g_rel and o_rel, detects the degenerate fit against G_MIN, and holds
-the stored values g_prev, o_prev and the previous median.
+Gain fitter. The input stage registers the two pixel pairs of each rescan cycle and two per-pixel enables. Each enable
+masks its own pixel's operands and adds its own count to N. Both enable pipelines and all 15 bits of N are kept
+registers through synthesis, so that the pending ECO, which rewrites these enables, finds them apart. The four products
+are the squares of the two reference pixels and the products of each reference pixel with its live pixel. They take two
+stages each and feed sums of 15 (N), 31 (Sx, Sy) and 47 bits (Sxx, Sxy). The solver detects the degenerate fit against
+G_MIN and holds the stored values g_prev and o_prev. The sequencer holds the previous median. The fitter's pipeline, its
+sums and the solver each have a clock gate.
 
 Stitch datapath. Each ``stitch_pixel`` computes eq, pred, blend and the seam ramp with four products (the live pixel
 by DOSE_GAIN, the persisted pixel by g_rel, ALPHA by the difference and the ramp by the distance), each in two
-stages, about ten stages in all. The geometry part counts columns and rows and gives each pixel its distance from
-the region of interest. The datapath's clock is gated off during the tile pass.
+stages. The geometry part counts columns and rows and gives each pixel its distance from the region of interest. The
+datapath's clock gate is closed during the tile pass and in every stall.
 
 Register ring. The ring side (the node, the registers and their holding registers) sits in the west margin's north
-half and the core side (the snapshot copy, the status holding registers and the counters) in channel A's north half.
-The ring node passes every word in three ``ring_clk`` cycles. The configuration and status crossings follow two
-rules. The data cross from a holding register that the sender loads when it sees the request and that no reset
-clears, and a ring write during a handshake changes the live register only. The requester's acknowledge synchronizer
-resets to 1, a request is raised only once the synchronized acknowledge reads 0, and the receiver loads on the
-rising edge of the synchronized acknowledge only.
+half and the core side (the snapshot copy and the status holding registers) in channel A's north half. The ring node
+passes every word in three ``ring_clk`` cycles. The configuration and status crossings follow two rules. The data
+cross from a holding register that the sender loads when it sees the request and that no reset clears, and a ring
+write during a handshake changes the live register only. The requester's acknowledge synchronizer resets to 1, a new
+request waits for two low samples of the acknowledge, and the receiver loads on the rising edge of the synchronized
+acknowledge only. The status transfer repeats every 7 to 8 ``ring_clk`` cycles, so a core value reaches the ring
+registers within about 10 ``ring_clk`` cycles.
 
 Pass-through. Two stages of 72 flip-flops on ``clk``, with no reset and no enable, are in scan like every other
 flip-flop. The first stage stands within 200 um of the ``pt_in`` pins and the second within 200 um of the ``pt_out``
@@ -187,13 +236,16 @@ Every kit cell is behind a wrapper:
 Wrapper         Function                                                                Count Cells each
 =============== ======================================================================= ===== ==========
 ``sram_512x32`` port 0 of the SRAM macro, port 1 tied off                               8     3
-``clock_gate``  the kit's scan-enabled clock-gating cell, test enable from ``scan_en``  33    1
+``clock_gate``  the kit's scan-enabled clock-gating cell, test enable from ``scan_en``  76    1
 ``sync_2ff``    two-flop synchronizer with a reset value                                4     2
 ``reset_sync``  asynchronous assertion, release on the clock, bypassed by ``test_mode`` 2     3
 =============== ======================================================================= ===== ==========
 
-The clock gates are one for each macro with its capture and write flip-flops, one for each of the 24 lanes and one
-for the stitch datapath. The synchronizers carry the request and acknowledge of the two handshakes.
+The clock gates are one for each macro with its capture flip-flops, one for each of the 30 lanes and one for each
+lane's shadow entry, one for the tap array, one for each buffer's read stage, one for the vector store, three in the
+fitter (its pipeline, its sums and the solver) and one for the stitch datapath. Every gate is open while its reset
+is asserted, so that registers behind a closed gate still see clock edges during a reset. The synchronizers carry
+the request and acknowledge of the two handshakes.
 
 The macros are named by buffer and role: ``u_buffer_<b>/u_tile/u_macro`` and ``u_buffer_<b>/u_window_<n>/u_macro``.
 The floorplan script finds them by these names.
@@ -216,18 +268,21 @@ late. The SRAM has a typical view only and takes a 10% derate. In functional mod
 reaches the lanes, the hubs and the units in the channels and margins. The macros' ``clk0`` pins lie at their
 control corners, which face the central channel beside hubs A and C, so each macro, its clock gate and its capture
 column share one short leaf. ``ring_clk`` enters on the north edge above the west margin and clocks only the ring
-side of ``register_ring``.
+side of ``register_ring``. In shift mode the two clocks run in phase, so the ring tree must reach its registers when
+the core tree reaches its own, or shift paths from ``ring_clk`` to ``clk`` registers miss hold. The ring tree's root
+therefore has delay cells, chosen by the flow, that bring its mean arrival to the core tree's (3.044 ns against
+3.055 ns at the slow corner in R04).
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and release through a ``reset_sync`` on their own clock. With
 ``test_mode`` at 1 both synchronizers pass the pins straight through, so scan controls the resets. The minimum reset
 lengths are given in the interface specification. They cover both synchronizers and one round trip of the handshake,
-and the reset trees are timed for recovery and removal. Datapath registers that are always loaded before use have no
-reset, and the pass-through has none at all.
+which bench run test=reset_both shows at the minimum lengths, and the reset trees are timed for recovery and removal.
+Datapath registers that are always loaded before use have no reset, and the pass-through has none at all.
 
 Scan has eight chains balanced to one flip-flop, stitched by location after the first global placement. Chains 0 to
 3 start and end at the south mouth of channel A and chains 4 to 7 at that of channel C. A chain that passes from
-``ring_clk`` flip-flops to ``clk`` flip-flops does so through a lockup latch. We expect about 7,000 flip-flops,
-about 900 a chain, so a full load takes about 36 us at 25 MHz.
+``ring_clk`` flip-flops to ``clk`` flip-flops does so through a lockup latch. In R02 the 8,555 flip-flops form chains
+of 1,069 or 1,070 with three lockup latches, so a full load takes 1,070 cycles, 42.8 us at 25 MHz.
 
 Floorplan
 ---------
@@ -235,8 +290,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall, four in a south row and four in a north row,
-with the rows flush with the south and north core edges. The columns follow from the macro width and the channels:
+The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall, four in a south row and four in a north row.
+The columns follow from the macro width and the channels:
 
 =========== ========= =============== ===========================================================
 Column      Width, um Core x from, um Reason for the width
@@ -249,20 +304,22 @@ channel B   54        993.08          port-1 ties, clock trunk, sequencer, reduc
 c2          416.54    1,047.08        macro
 channel C   80        1,463.62        two capture and write columns facing each other, buffer 1
 c3          416.54    1,543.62        macro
-east margin 100       1,960.16        72-bit pass-through run, products and sums, compositor pins
-core        2,060.16
+east margin 99.72     1,960.16        72-bit pass-through run, products and sums, compositor pins
+core        2,059.88
 =========== ========= =============== ===========================================================
 
-The core is 2,060.16 um wide and 683.1 + 217.2 + 683.1 = 1,583.4 um tall (3.262 mm2). The die adds six sites (2.76
-um) on the west and east and one row (2.72 um) on the south and north for the pins and the port-1 tie wires, so it
-is 2,065.68 x 1,588.84 um (3.282 mm2, 1.30:1). The macros take 2.276 mm2, 69.8% of the core, which leaves 985,750
-um2 for standard cells. Until synthesis we take 11.7 um2 a cell, a sky130hd datapath in which about a fifth of the
-cells are scan flip-flops, so 36,850 cells fill 43.7% of that area. The outline is fixed at RTL freeze from the
-measured cell area.
+The core is a whole number of sites wide, which leaves the east margin 0.28 um short of 100 um. It is 583 rows,
+1,585.76 um, tall: the 683.1 + 217.2 + 683.1 = 1,583.4 um of the macro rows and the central channel rounded up to
+whole rows. The south row is flush with the core's south edge and the north row ends 2.36 um below its north edge.
+The die adds 2.76 um on the west, 3.04 um on the east and one row (2.72 um) on the south and north for the pins and
+the port-1 tie wires, so it is 2,065.68 x 1,591.20 um (3.287 mm2, 1.30:1). The macros take 2.276 mm2, 69.7% of the
+core, which leaves 990,168 um2 outside them. The rows there, cut 5 um from every macro, hold 911,102 um2 in R02's
+floorplan. The synthesized cells fill 38.5% of the core outside the macros (R01), and 44.2% in the flow's synthesis
+with every flip-flop taken as its scan twin (R02).
 
-Each macro has a placement halo of 8 um. Macros c0 and c2 are rotated so that their port-0 data edge faces east, c1
-and c3 so that it faces west, and each macro's port-0 control corner faces the central channel. Buffer 0 is the four
-macros around channel A and buffer 1 the four around channel C. Channel B faces only the tied-off port-1 edges.
+Each macro has a keep-out of 5 um. Macros c0 and c2 are rotated so that their port-0 data edge faces east, c1 and c3
+so that it faces west, and each macro's port-0 control corner faces the central channel. Buffer 0 is the four macros
+around channel A and buffer 1 the four around channel C. Channel B faces only the tied-off port-1 edges.
 
 ===== ===== ===== ===== =====
 Row   c0    c1    c2    c3
@@ -314,89 +371,107 @@ North row above the south row, um Rails used in the north row Central channel, u
 78.43 + 6 x 150.05 = 978.73       other pair                  295.63
 ================================= =========================== ===================
 
-At 145.58 um the lane row would not fit within the density limit and met3 would have 214 tracks for the 266 long
-wires that cross the lane row. At 295.63 um the die would grow by 78 um and the cells would fill only 38% of the
-free core. We take six pitches, 900.3 um, which gives the central channel of 217.2 um. The north row's VDD rail then
+At 145.58 um the lane row would not fit within the density limit and met3 would have 214 tracks across the channel
+instead of 319. At 295.63 um the die would grow by 78 um and the cells would fill only 38% of the core outside the
+macros. We take six pitches, 900.3 um, which gives the central channel of 217.2 um. The north row's VDD rail then
 lies on the seventh VDD strap and its VSS rail on the eleventh VSS strap, 0.01 um off.
 
 Regions and density
 ~~~~~~~~~~~~~~~~~~~
 
 Units are spread by area over the regions that the floorplan check measures: a strip beside the macros in each half
-of every channel and margin, and the central channel cut at the column edges. Density is the estimated cell area
-over the region's placeable area, which leaves out the 8 um halos. It is at most 60% in every region and at most 55%
-around the fitter's input stage, where the ECO adds 40 to 80 gates and two flip-flops and may move up to 300
-instances. Tap cells add about 2% to every region.
+of every channel and margin, and the central channel cut at the column edges. Density is the cell area over the
+region's rows. It must be at most 60% in every region and at most 55% around the fitter's input stage, where the
+ECO adds 40 to 80 gates and two flip-flops and may move up to 300 instances. Tap cells add about 2% to every region.
 
-========================== ========= ============== ====================================================== ====== ============== =======
-Region                     Area, um2 Placeable, um2 Units placed (cells)                                   Cells  Cell area, um2 Density
-========================== ========= ============== ====================================================== ====== ============== =======
-west margin, south         54,648    49,183         ``stream_input``, stitch (2,000)                       2,400  28,080         57.1%
-west margin, north         54,648    49,183         ``register_ring``, ring side                           2,400  28,080         57.1%
-central, west margin       17,376    17,248         stitch (800)                                           800    9,360          54.3%
-central, c0                90,472    83,808         stitch (4,100)                                         4,100  47,970         57.2%
-channel A, south           54,648    43,718         ``tile_loader``, buffer 0 columns, stitch (300)        2,100  24,570         56.2%
-channel A, north           54,648    43,718         ring core side (1,400), buffer 0 columns, stitch (300) 2,100  24,570         56.2%
-central, channel A (hub A) 17,376    17,120         buffer 0 read stage                                    400    4,680          27.3%
-central, c1                90,472    83,808         lanes 0 to 7                                           3,867  45,244         54.0%
-channel B, south           36,887    25,958         ``sequencer``                                          800    9,360          36.1%
-channel B, north           36,887    25,958         reduction and median                                   300    3,510          13.5%
-central, channel B         11,729    11,473         lane 8                                                 483    5,651          49.3%
-central, c2                90,472    83,808         lanes 9 to 16                                          3,867  45,244         54.0%
-channel C, south           54,648    43,718         buffer 1 columns, solver (1,500)                       1,900  22,230         50.8%
-channel C, north           54,648    43,718         buffer 1 columns, solver (1,500)                       1,900  22,230         50.8%
-central, channel C (hub C) 17,376    17,120         buffer 1 read stage, feed select                       500    5,850          34.2%
-central, c3                90,472    83,808         fitter input stage, lanes 17 to 22                     3,700  43,290         51.7%
-east margin, south         68,310    62,845         products, sums, ``pass_through`` (125)                 2,225  26,032         41.4%
-east margin, north         68,310    62,845         products, sums, ``pass_through`` (125)                 2,225  26,032         41.4%
-central, east margin       21,720    21,592         ``output_stream``, lane 23                             783    9,161          42.4%
-total                      985,750   870,630                                                               36,850 431,145        49.5%
-========================== ========= ============== ====================================================== ====== ============== =======
+The table places the units in lane order, with the rows of R02's floorplan and the cell area of each unit from R02's
+synthesized netlist. Every flip-flop counts as its scan twin, and the unnamed cells of the SAD array and the fitter
+go with the part that they connect to. A lane with its share of the tap decode and the lane select takes 5,617 um2.
 
-A lane needs about 5,650 um2 with its share of the chain, so at 54% a lane takes about 48 um of the central channel
-and one macro column's width holds eight. Lanes 0 to 7 sit under c1, lane 8 in the mouth of channel B and lanes 9 to
-16 under c2. Past hub C come the fitter's input stage, lanes 17 to 22 under c3 and lane 23 in the east margin's part
-of the central channel, so the lanes stay in lane order along one row. The products and sums sit in the east margin
-beside them and the solver in channel C. Channel B is kept light because the clock trunk and the port-1 ties run
-there.
+========================== ============== ====================================================== ============== =======
+Region                     Placeable, um2 Units                                                  Cell area, um2 Density
+========================== ============== ====================================================== ============== =======
+west margin, south         51,219         ``stream_input``, stitch                               26,540         51.8%
+west margin, north         51,396         ``register_ring``, ring side                           17,091         33.3%
+central, west margin       17,323         stitch                                                 8,976          51.8%
+central, c0                86,107         stitch                                                 44,617         51.8%
+channel A, south           47,448         ``tile_loader``, buffer 0 columns                      11,565         24.4%
+channel A, north           47,612         ring core side, buffer 0 columns                       9,525          20.0%
+central, channel A (hub A) 17,266         buffer 0 read stage                                    9,071          52.5%
+central, c1                86,107         feed select, lanes 0 to 7                              45,106         52.4%
+channel B, south           29,851         ``sequencer``                                          8,976          30.1%
+channel B, north           29,955         reduction and median                                   13,430         44.8%
+central, channel B         11,621         lane 8                                                 5,627          48.4%
+central, c2                86,107         lanes 9 to 16                                          45,027         52.3%
+channel C, south           47,448         buffer 1 columns, search schedule                      20,152         42.5%
+channel C, north           47,612         buffer 1 columns, solver                               26,295         55.2%
+central, channel C (hub C) 17,266         buffer 1 read stage                                    9,067          52.5%
+central, c3                86,107         fitter input stage, lanes 17 to 22                     42,281         49.1%
+east margin, south         64,416         products, first ``pass_through`` stage, lanes 24 to 26 51,777         80.4%
+east margin, north         64,639         sums, second ``pass_through`` stage, lanes 27 to 29    32,576         50.4%
+central, east margin       21,602         ``output_stream``, lane 23                             8,419          39.0%
+total                      911,102                                                               436,120        47.9%
+========================== ============== ====================================================== ============== =======
 
-The west regions are the fullest, at up to 57.2% and about 59% with taps. If placement puts one of them over 60%,
-the west margin is the column to widen: 20 um more adds 31,700 um2 and brings the west to about 51%.
+The top level's 1,892 um2 of glue joins no unit and is left out. Lanes 0 to 7 sit under c1, lane 8 in the mouth of
+channel B and lanes 9 to 16 under c2. Past hub C come the fitter's input stage and lanes 17 to 22 under c3, and
+lane 23 in the east margin's part of the central channel. Channel B is kept light because the clock trunk and the
+port-1 ties run there.
+
+At 30 lanes the lane row no longer fits the central channel. East of hub A the channel has 308,810 um2 of rows for
+189,614 um2 of lanes, hub C's read stage, the fitter's input stage and the output stream, 61.4%, so lanes 24 to 29
+spill into the east margin, whose south strip then reaches 80%. R03 fenced every unit into its place and measured
+the lane row at 60.5% before any repair buffer. That placement also missed setup and raised the routing demand.
+
+The flow therefore fences only the two pass-through stages, at the ends of the east margin, and ``output_stream``,
+at the east end of the central channel. Partial placement blockages hold every region that the check measures, at
+58% in the channels and margins and 54% in the central channel, and the placer places the other units. It puts the
+fitter's input stage in central c1 near hub A, where the captured words of both buffers meet it, and not beside hub
+C. The rows within 60 um of the two enable registers, which the check now holds to 55%, come to 53.8% (R03).
 
 Horizontal tracks in the central channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every wire between the west and east halves of the block crosses the central channel, on met3 or met1 (met5 is the
 chip's). Across the channel's 217.2 um met3 has 319 tracks at its 0.68 um pitch, 255 at the router's usual 80%, and
-met1 has 639 tracks, of which 479 are clear of the supply rails (383 at 80%). Replacing the 128 captured bits of
-each hub by a lane feed is what makes the count possible at all. The busiest cut lies between hub A and channel B:
+met1 has 639 tracks, of which 479 are clear of the supply rails (383 at 80%). The busiest cut lies just east of hub
+A. Counted from the top level's connections, with the units placed as above, it carries:
 
-================================================================== ===== ==========
-Wires across the cut                                               Count Layer
-================================================================== ===== ==========
-hub A's lane feed to the feed select at hub C, with its valid      81    met3
-searched feed from hub C back along the lanes, with its valid      81    met3
-loader to buffer 1: live word, reference word, four strobes        68    met3
-stitch output to ``output_stream``: data, valid, user, last, ready 36    met3
-long wires                                                         266
-reference chain and its shadow, lane to lane                       32    met1
-compare chain to the reduction: score, candidate, tie, valid       37    met1
-sequencer controls to the lanes, hubs, loader and stitch datapath  28    met1
-configuration to the sequencer                                     30    met1
-solver results to the ring and the stitch datapath                 72    met1
-median and frame shift to the ring and the west pins               23    met1
-resets, scan enable, test mode                                     12    met1
-other wires                                                        234
-a lane's own nets across a cut through it (estimate)               80    met1, met3
-================================================================== ===== ==========
+================================================================== =====
+Wires across the cut                                               Count
+================================================================== =====
+hub A's lane feed to the SAD array                                 112
+hub A's captured words to the fitter's input stage                 128
+loader to buffer 1: words, write addresses, strobes                86
+search addresses and selects to buffer 0                           59
+rescan addresses to buffer 0                                       40
+stitch output to ``output_stream``: data, valid, user, last, ready 36
+g_rel and o_rel to the stitch datapath                             35
+status and frame shift to the ring and the west pins               91
+snapshot handshake, tile count and full-field toggle               8
+sequencer controls to the loader, buffer 0 and the stitch datapath 23
+clock, core reset, scan enable, test mode                          4
+total                                                              622
+================================================================== =====
 
-The long wires need 266 met3 tracks against 255, which is 83% of the physical tracks. The other 314 wires take 82%
-of met1's. The cut between channel B and hub C is lighter by about 40 wires. With the feed select and the fitter's
-input stage at hub C, hub A's feed serves both the lanes and the fitter, and no fitter operands cross the lane row.
-A select near channel B would add 67 operand wires to the cut east of it. Each further 16 bits in a lane feed would
-cost 32 met3 tracks in every cut between the hubs. The first placement's congestion map decides whether the long
-wires route as counted. If met3 overflows there, the loader's path narrows to one word a cycle, which saves 32 wires
-and adds 512 cycles to the first load (about 88,500 cycles for the workload, still within 90,000).
+The 622 wires need 97% of the 638 tracks that met1 and met3 give at 80%, before the power via stacks described under
+Power grid. The plan counted 500 wires here, with an 80-bit feed whose wires also carried the rescan pair. The 112-bit
+feed and the fitter's own 128 bits from hub A are what raise the count. The reduction's lane select also runs along the
+whole lane row.
+
+Global routing does not route the block. On R02's placement the gcells of met1 to met4 lack 73,261 tracks, no placement
+of R03 came below 43,323, and the clocked design of R05 lacks 62,077, the largest share on met2. The router puts the
+cause at the central channel as a whole: 2,641 nets must cross its edges, which give 1,841 tracks. Its long edges are
+macro edges except at the mouths of the margins and of channels A to C, so every net between the central channel and a
+channel or margin takes one of the mouths' vertical tracks (R05). A netlist with the planned 24 lanes, placed without
+regions, still lacked 56,414 tracks (R03), so the lane count is not the main cause.
+
+None of the remedies below has been tried. The rescan words can travel on the lane feed's wires, as first planned, which
+takes 128 captured bits off the lane row. A compare chain that passes each lane's best score to the next lane, one lane
+a cycle, would take the lane select's wires off the row. The central channel's straps can lose their via stacks, as
+planned. The loader's path can narrow to one word a cycle, which saves 32 wires and adds 512 cycles to the first load
+(76,364 cycles for the workload, still within 90,000). The central channel of 295.63 um in the table of possible
+channels would give 36% more tracks for 78 um more die height.
 
 Pins
 ~~~~
@@ -414,8 +489,8 @@ Power grid
 Signals use met1 to met4. The grid has:
 
 * met1 rails, 0.48 um wide, along every standard-cell row
-* met4 straps, 1.6 um wide with VDD and VSS pairs every 27.14 um, in every channel and margin, stopping at the macro
-  halos and never over a macro
+* met4 straps, 1.6 um wide with VDD and VSS pairs every 27.14 um, in every channel and margin and across the central
+  channel, stopping at the macros' keep-outs and never over a macro
 * met5 straps on the chip's pattern, which the block draws 1.6 um wide as its supply pins
 * via4 along the whole length of one VDD rail and one VSS rail of every macro, where the met5 straps lie on them
 
@@ -425,14 +500,15 @@ um that via4 allows, and the other pair of rails gives the same. No row position
 grid, and the chip owns met5 in any case.
 
 A via stack from a rail up to met4 takes the two met3 tracks beside the rail, so a strap that met every rail would
-take half of met3 across the central channel. In the central channel the rails therefore reach met4 only in the two
-margins and at the mouth of channel B. There four VDD and four VSS straps each take every fourth rail of their net,
-which costs one met3 track in sixteen at each strap. The straps of channels A and C pass through the central channel
-with no via stacks. Between the margins and channel B the rails carry the current alone, for up to 990 um.
+take half of met3 across the central channel where it stands. The plan therefore had the central channel's rails
+reach met4 only in the two margins and at the mouth of channel B. The grid as built connects every rail to every
+met4 strap that crosses it, in the central channel too, where R02's floorplan has 5,841 via stacks on 151 straps.
+What they cost in routing has not been measured apart.
 
 The static IR limit is 3% per rail, 54 mV of 1.80 V at the typical corner, taken from the met5 straps down. For the
-estimate we take each SRAM at 5 mW and the logic at about 35 mW (about 7,000 flip-flops at 0.046 pJ a clock cycle,
-the clock tree and data switching), with the lane row drawing twice the block's average power per cell area:
+planned grid we estimated the drop with each SRAM at 5 mW and the logic at about 35 mW (about 7,000 flip-flops at
+0.046 pJ a clock cycle, the clock tree and data switching), with the lane row drawing twice the block's average
+power per cell area:
 
 ============================================================= ==================
 Part of the path                                              Drop, estimate
@@ -445,9 +521,10 @@ via4 rows under the SRAMs, 2.8 mA over about 250 cuts each    under 0.1 mV
 worst rail                                                    about 13 mV (0.7%)
 ============================================================= ==================
 
-Feeding the central channel from the margins alone would give about 35 mV. The block's limit is measured from its
-met5 pins down, so the drop along the chip's straps, each of which feeds the four SRAMs of a row, is the chip's
-share of the budget.
+The grid as built feeds the central channel's rails every 27.14 um, which removes most of the first term, while the
+8,555 flip-flops of R02 raise the logic's current by about a fifth. No IR analysis has been run. The block's limit
+is measured from its met5 pins down, so the drop along the chip's straps, each of which feeds the four SRAMs of a
+row, is the chip's share of the budget.
 
 Timing budgets
 --------------
@@ -546,6 +623,9 @@ their hold checks. The raw reset pins are bounded by one period of their own clo
 Measured figures
 ----------------
 
-Measured figures are in runs/: cells by unit after synthesis, the placed density of each region above, the
-congestion map of the first placement, and the timing, power and IR figures of each run, each under the name of the
-run that made it. Where they differ from the estimates in this plan, the measured figures stand.
+Measured figures are in runs/, each under the name of the run that made it. R01 gives the cells by unit for each
+lane count and R02 the first placement. R03 compares placements by unit region, with the global-routing overflow of
+each, and R04 gives the clock trees and the timing behind them in both modes at both corners, +1.166 ns of worst
+setup slack and +0.082 ns of worst hold slack on placement parasitics. R05 is the global route that overflowed.
+Detailed routing, extraction, power and IR drop have not been run. Where the measured figures differ from the
+estimates in this plan, the measured figures stand.

@@ -292,7 +292,7 @@ stitch order                           no live stitch beat is accepted before th
 solve time                             without stalls a frame's pulse comes within 256 cycles of the pulse delay of the
                                        case's first complete frame with as many tiles
 frame start                            with no output pending, a waiting ``tuser`` beat is accepted within 4 cycles plus
-                                       16 ring_clk cycles, plus one tile's search (13,312 cycles) after an early start
+                                       16 ring_clk cycles, plus one tile's search (10,292 cycles) after an early start
 abandon                                no reference beat of an abandoned frame is accepted from four cycles after the
                                        next ``tuser`` is offered until that frame starts
 ``FIT``, ``OFFSET``, ``SHIFT``         read through the ring 16 ring_clk cycles after each pulse and each completion,

@@ -6,16 +6,16 @@ nearest 37,000 cells. We synthesized the whole of ``roi_reducer`` once for each 
 synthesis script (registers kept, slow corner ss_100C_1v60, the functional SDC) and the parameter overridden on the
 command line only. Counts are cells of the synthesized netlist before scan insertion, buffers and ties included.
 
-===== ========= ========= =========== =========================
-LANES Cells     Registers ``sad_array`` Cell area (um2, no macros)
-===== ========= ========= =========== =========================
-23    33,399    7,806     14,180      346,986
-24    34,086    7,913     14,802      352,094
-29    36,582    8,448     17,268      376,436
-30    37,101    8,555     17,915      381,682
-31    37,458    8,662     18,219      386,018
-32    37,832    8,769     18,589      390,562
-===== ========= ========= =========== =========================
+===== ========= ========= ============= ==========================
+LANES Cells     Registers ``sad_array``   Cell area (um2, no macros)
+===== ========= ========= ============= ==========================
+23    33,399    7,806     14,180        346,986
+24    34,086    7,913     14,802        352,094
+29    36,582    8,448     17,268        376,436
+30    37,101    8,555     17,915        381,682
+31    37,458    8,662     18,219        386,018
+32    37,832    8,769     18,589        390,562
+===== ========= ========= ============= ==========================
 
 A lane adds about 500 cells. 30 lanes give 37,101 cells, 101 from the target, and 29 lanes 36,582, so ``LANES`` is 30.
 A tile's search then takes ten rounds of 1,024 cycles instead of thirteen, and the always-ready workload frame
