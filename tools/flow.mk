@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 6
 FLOW_WORK = $(abspath $(FLOW_BUILD))
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/roi_reducer/base
 FLOW_LOGS = $(FLOW_WORK)/logs/sky130hd/roi_reducer/base
@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SRAM_VIEWS=$(SRAM_VIEWS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth flow-floorplan flow-place flow-detail flow-def flow-timing flow-check flow-early flow-ci FORCE
+.PHONY: synth flow-floorplan flow-place flow-detail flow-cts flow-grt flow-route flow-final flow-def flow-timing flow-clocks flow-maps flow-check flow-early flow-ci FORCE
 
 # VIEWS
 $(SRAM_LIB) $(SRAM_LEF) &: flow/sram_views.tcl
@@ -68,6 +68,28 @@ flow-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 flow-detail: $(FLOW_RESULTS)/3_5_place_dp.odb
 
+# CLOCK TREE AND ROUTING
+# Each stage keeps its database, and a stage reruns only when its input or hook changed.
+# Global routing stops the flow while it overflows, so detailed routing never starts on it.
+flow-cts: $(FLOW_RESULTS)/4_1_cts.odb
+
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+flow-route: $(FLOW_RESULTS)/5_3_fillcell.odb
+
+# FINAL VIEWS
+# The final DEF and netlist come from the routed database; the GDS is merged with the SRAM's
+# own layout, and the ports' pin shapes are copied onto the drawing datatype once.
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final_pins.done
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FINAL_GDS): $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(ORFS) $@
+
+$(FLOW_RESULTS)/6_final_pins.done: $(FINAL_GDS) flow/gds_pins.py
+	klayout -b -r flow/gds_pins.py -rd gds=$(FINAL_GDS)
+	touch $@
+
 flow-clean-%:
 	$(ORFS) clean_$*
 
@@ -78,12 +100,41 @@ $(PLACED_DEF): $(FLOW_RESULTS)/3_3_place_gp.odb tools/write_def.tcl
 	FLOW_DATABASE=$< FLOW_DEF=$@ laypnr -exit -no_init -threads $(FLOW_THREADS) tools/write_def.tcl \
 		> $(FLOW_BUILD)/write_def.log 2>&1
 
-# Timing at ss_100C_1v60 in functional mode, after global placement or after TIMING_STAGE.
+# Timing of one stage's database in one mode and corner, functional at ss_100C_1v60 unless
+# told; propagated clocks behind the tree and extracted wires once routed.
 TIMING_STAGE ?= 3_3_place_gp
+TIMING_CORNER ?= ss_100C_1v60
+TIMING_SDC ?= $(FUNC_SDC)
+TIMING_REPORT = $(FLOW_BUILD)/timing_$(TIMING_STAGE)_$(notdir $(basename $(TIMING_SDC)))_$(TIMING_CORNER).txt
 flow-timing: $(FLOW_RESULTS)/$(TIMING_STAGE).odb tools/timing.tcl
-	FLOW_DATABASE=$< FLOW_SDC=$(FUNC_SDC) SRAM_LIB=$(SRAM_LIB) \
-		laypnr -exit -no_init -threads $(FLOW_THREADS) tools/timing.tcl > $(FLOW_BUILD)/timing_$(TIMING_STAGE).txt 2>&1
-	grep -E '^(wns|tns|worst)' $(FLOW_BUILD)/timing_$(TIMING_STAGE).txt
+	FLOW_DATABASE=$< FLOW_SDC=$(TIMING_SDC) SRAM_LIB=$(SRAM_LIB) FLOW_CORNER=$(TIMING_CORNER) \
+		$(if $(filter 4_% 5_% 6_%,$(TIMING_STAGE)),FLOW_PROPAGATED=1) \
+		$(if $(filter 5_2% 5_3% 5_route 6_%,$(TIMING_STAGE)),FLOW_RCX=1) \
+		laypnr -exit -no_init -threads $(FLOW_THREADS) tools/timing.tcl > $(TIMING_REPORT) 2>&1
+	grep -E '^(wns|tns|worst)' $(TIMING_REPORT)
+
+# CLOCK TREE
+# Insertion delay and skew by clock, SRAM clocks against their capture flops and the clock
+# arrival at the port registers, one corner a session.
+CLOCK_STAGE ?= 4_1_cts
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+flow-clocks: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb tests/clock_report.tcl
+	for corner in $(CLOCK_CORNERS); do \
+		CLOCK_DATABASE=$< CLOCK_SDC=$(FUNC_SDC) CLOCK_LIBERTY=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib CLOCK_SRAM_LIB=$(SRAM_LIB) \
+		laypnr -exit -no_init -threads $(FLOW_THREADS) tests/clock_report.tcl > $(FLOW_BUILD)/clocks_$(CLOCK_STAGE)_$$corner.txt 2>&1 \
+		|| { tail -3 $(FLOW_BUILD)/clocks_$(CLOCK_STAGE)_$$corner.txt; exit 1; }; \
+		grep -E '^(clk|ring_clk) ' $(FLOW_BUILD)/clocks_$(CLOCK_STAGE)_$$corner.txt | sed "s/^/$$corner /"; \
+	done
+
+# MAPS
+# Units and, after a global route of the stage's database, the congestion as PNG pictures.
+MAP_STAGE ?= 3_5_place_dp
+flow-maps: $(FLOW_RESULTS)/$(MAP_STAGE).odb flow/maps.tcl flow/congestion.tcl
+	mkdir -p $(FLOW_BUILD)/maps/$(MAP_STAGE)
+	FLOW_DATABASE=$< FLOW_SCRIPTS=$(CURDIR)/flow PICTURE_DIR=$(abspath $(FLOW_BUILD)/maps/$(MAP_STAGE)) PICTURE_CONGESTION=1 \
+		laypnr -exit -no_init -threads $(FLOW_THREADS) flow/congestion.tcl > $(FLOW_BUILD)/maps/$(MAP_STAGE)/maps.log 2>&1
+	grep -E 'GRT-9012|FLW-098' $(FLOW_BUILD)/maps/$(MAP_STAGE)/maps.log
 
 # CHECKS
 flow-check: $(PLACED_DEF)
