@@ -9,6 +9,7 @@ SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
@@ -54,6 +55,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export CENTRAL_DENSITY ?= 54
+export CHANNEL_DENSITY ?= 58
+export MARGIN_DENSITY ?= 58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/placement.tcl
@@ -61,10 +65,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_end.tcl
 export SCAN_CHAINS = 8
 
+# The pass-through stages are fenced at the ends of the east margin and the compositor stream
+# at the east edge. The plan's other places (the lanes in order along the central channel,
+# the hubs, the channels and margins) are fenced by UNIT_REGIONS = * with GPL_KEEP_OVERFLOW = 0,
+# which overflowed global routing three and a half times as much (run R03).
+export UNIT_REGIONS = pass_in pass_out output
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+# Cells for the ring tree's root, each with its guessed delay at the slow corner in ns.
+export RING_CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 0.85 sky130_fd_sc_hd__clkdlybuf4s25_2 0.5 sky130_fd_sc_hd__clkbuf_2 0.2
 export HOLD_SLACK_MARGIN = 0.15
 
 # ROUTING
@@ -79,8 +91,8 @@ export SKIP_REPORT_METRICS = 1
 # Hooks that the stock flow does not track: a change reruns the stage that reads it.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
-$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

@@ -81,6 +81,13 @@ if {$vdd_rail eq ""} {
 set steps [expr {int(ceil(double([$core yMin] + $vdd_rail - $strap_offset) / $pitch))}]
 set south_y [expr {$strap_offset + $steps * $pitch - $vdd_rail}]
 set north_y [expr {$south_y + $::env(MACRO_ROW_PITCHES) * $pitch}]
+
+# The north row may stand on the macro's other rail pair instead: its lowest VSS rail on the VSS
+# strap half a pitch above a VDD strap, which lifts it by half a pitch and the rails' spacing.
+if {[info exists ::env(MACRO_ROW_PAIR)] && $::env(MACRO_ROW_PAIR) eq "other"} {
+    set lowest_vss [lindex [lsort -integer $vss_rails] 0]
+    set north_y [expr {$north_y + $vdd_rail - $lowest_vss + $pitch / 2}]
+}
 if {$north_y + $macro_height > [$core yMax] + $dbu} {
     utl::error FLW 905 "The north macro row ends above the core."
 }

@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 
 # REGION DENSITY
-# Partial blockages lower the placer's density where cells crowd: the central channel, which
-# every unit reaches for, the narrow channel B, and the west margin, which the DMA and ring pins
-# pull at. The central channel in front of channel B keeps more room for the fitter's input
-# stage and a later ECO.
+# Partial blockages over every strip and every piece of the central channel that the floorplan
+# check measures. The channels and margins get the lower limit: every net between their cells
+# and the central channel crosses one of the channel mouths, whose vertical tracks are the
+# scarcest of the floorplan, so the central channel takes the larger share of the cells.
 proc limit_density {x0 y0 x1 y1 percent} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     create_blockage -region [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}] -max_density $percent
@@ -23,16 +23,24 @@ foreach inst [$block getInsts] {
     }
 }
 set south_row [lsort -integer -index 0 $south_row]
-set west_edge [lindex $south_row 0 0]
 set central_y [lindex $south_row 0 2]
-set b_west [lindex $south_row 1 1]
-set b_east [lindex $south_row 2 0]
-limit_density [$core xMin] [$core yMin] $west_edge [$core yMax] 75
-limit_density $west_edge $central_y $b_west $north_y 85
-limit_density $b_west $central_y $b_east $north_y 80
-limit_density $b_east $central_y [$core xMax] $north_y 88
-limit_density $b_west [$core yMin] $b_east $central_y 88
-limit_density $b_west $north_y $b_east [$core yMax] 88
+set x_cuts [list [$core xMin]]
+foreach macro $south_row {
+    lappend x_cuts [lindex $macro 0] [lindex $macro 1]
+}
+lappend x_cuts [$core xMax]
+for {set index 0} {$index < [llength $x_cuts] - 1} {incr index} {
+    set low [lindex $x_cuts $index]
+    set high [lindex $x_cuts [expr {$index + 1}]]
+    limit_density $low $central_y $high $north_y $::env(CENTRAL_DENSITY)
+    if {$index == 0 || $index == [llength $x_cuts] - 2} {
+        limit_density $low [$core yMin] $high $central_y $::env(MARGIN_DENSITY)
+        limit_density $low $north_y $high [$core yMax] $::env(MARGIN_DENSITY)
+    } elseif {$index % 2 == 0} {
+        limit_density $low [$core yMin] $high $central_y $::env(CHANNEL_DENSITY)
+        limit_density $low $north_y $high [$core yMax] $::env(CHANNEL_DENSITY)
+    }
+}
 
 # CAPTURE FLOPS
 # SRAM read data is valid after the falling edge and dout0 drives 27.56 fF at most, about
@@ -148,3 +156,6 @@ foreach macro [$block getInsts] {
     }
 }
 utl::info FLW 973 "Fixed $fixed capture flops beside their dout0 pins."
+
+# UNIT REGIONS
+source $::env(FLOW_SCRIPTS)/regions.tcl

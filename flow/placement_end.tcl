@@ -12,6 +12,18 @@ foreach blockage [$block getBlockages] {
 }
 utl::info FLW 940 "Released $released density blockages."
 
+# UNIT REGIONS
+# Repair and clock buffers join no group, and the legalizer would keep them out of every region.
+set regions 0
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+    incr regions
+}
+utl::info FLW 942 "Released $regions unit regions."
+
 # UNCONSTRAINED ENDPOINTS
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 if {[regexp {unconstrained endpoint} $text]} {

@@ -181,8 +181,53 @@ foreach region [lsort [dict keys $regions]] {
         continue
     }
     set density [expr {[dict get $logic_area $region] / $rows}]
-    set limit [expr {$region eq "central_channel_b" ? 0.55 : 0.60}]
-    result [expr {$density <= $limit}] density_$region "[format %.1f [expr {100 * $density}]]% (limit [expr {round(100 * $limit)}]%)"
+    result [expr {$density <= 0.60}] density_$region "[format %.1f [expr {100 * $density}]]% (limit 60%)"
+}
+
+# ECO ROOM
+# The pending change rewrites the fitter's two accumulate enables, so the rows within 60 um of
+# those registers keep to 55%.
+set enables {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_gain_fitter\.fit_enable_[01]} [string map {\\ {}} [$inst getName]]]} {
+        lappend enables $inst
+    }
+}
+if {[llength $enables] == 2} {
+    set x 0
+    set y 0
+    foreach inst $enables {
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 4}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 4}]
+    }
+    set reach [expr {60 * $dbu}]
+    set window [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set row_box [box_of $row]
+        if {[overlap $row_box $window]} {
+            set width [expr {min([lindex $row_box 2], [lindex $window 2]) - max([lindex $row_box 0], [lindex $window 0])}]
+            set height [expr {min([lindex $row_box 3], [lindex $window 3]) - max([lindex $row_box 1], [lindex $window 1])}]
+            set rows [expr {$rows + double($width) * $height}]
+        }
+    }
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {![counts_as_logic $inst] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$centre_x >= [lindex $window 0] && $centre_x < [lindex $window 2] && $centre_y >= [lindex $window 1] && $centre_y < [lindex $window 3]} {
+            set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+        }
+    }
+    set density [expr {$rows > 0 ? $area / $rows : 1.0}]
+    result [expr {$density <= 0.55}] density_fitter_input "[format %.1f [expr {100 * $density}]]% within 60 um of the accumulate enables at ([um $x], [um $y]) (limit 55%)"
+} else {
+    result 0 density_fitter_input "found [llength $enables] of the two accumulate enable registers"
 }
 
 # KEEP-OUTS
