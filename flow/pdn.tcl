@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The met5 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+set strap_pitch $::env(MET4_STRAP_PITCH)
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
 set width $::env(MET5_STRAP_WIDTH)
 set pitch $::env(MET5_STRAP_PITCH)
 set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
