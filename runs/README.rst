@@ -4,16 +4,18 @@ Runs
 Each run that decided something has a record in this folder. Timing is at ss_100C_1v60 in functional mode unless a
 record says otherwise.
 
-===== ================================== ============ ========== ========== ========= ====== ========== ===========
-Run   Stage reached                      WNS (ns)     TNS (ns)   Hold (ns)  Overflow  DRC    Cells      Area (um2)
-===== ================================== ============ ========== ========== ========= ====== ========== ===========
-R01   synthesis, LANES 23 to 32          n/a          n/a        n/a        n/a       n/a    37,101     381,682
-R02   placement (3_5), ideal clocks      +0.13        0          +0.284     73,261    n/a    38,266     not read
-R03   placement (3_5), ideal clocks      +1.300       0          +0.314     55,048    n/a    47,169     502,465
-R04   clock tree (4_1)                   +1.166       0          +0.082     not run   n/a    47,739     511,996
-R05   global route (5_1), stopped        not timed    n/a        n/a        62,077    n/a    47,739     511,996
-===== ================================== ============ ========== ========== ========= ====== ========== ===========
+===== ================================== ============ ========== ========== ========== ====== ========== ===========
+Run   Stage reached                      WNS (ns)     TNS (ns)   Hold (ns)  Overflow   DRC    Cells      Area (um2)
+===== ================================== ============ ========== ========== ========== ====== ========== ===========
+R01   synthesis, LANES 23 to 32          n/a          n/a        n/a        n/a        n/a    37,101     381,682
+R02   placement (3_5), ideal clocks      +0.13        0          +0.284     73,261     n/a    38,266     not read
+R03   placement (3_5), ideal clocks      +1.300       0          +0.314     55,048     n/a    47,169     502,465
+R04   clock tree (4_1)                   +1.166       0          +0.082     not run    n/a    47,739     511,996
+R05   global route (5_1), stopped        not timed    n/a        n/a        62,077     n/a    47,739     511,996
+R06   global route, eleven floorplans    not timed    n/a        n/a        6,085 best n/a    n/a        n/a
+===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
 area are the placed standard cells without taps, and R04's hold is the worst of both modes at ff_n40C_1v95. R02's
-overflow comes from a global route of its placed database in R03.
+overflow comes from a global route of its placed database in R03. R06 gives the best of eleven global routes with
+a taller central channel, emptier channels or a sparser met4 grid (runs/r06_channel_height.rst).
