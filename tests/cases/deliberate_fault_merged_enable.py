@@ -5,7 +5,7 @@ import sys
 # merged it with fit_enable_0.
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
-merged, count = re.subn(r"^ *- u_gain_fitter\.fit_enable_1\S* \S+[^;\n]*;\n", "", text, flags=re.M)
+merged, count = re.subn(r"^ *- u_gain_fitter\.fit_enable_1\S* \S+ \+ (?:PLACED|FIXED)[^;\n]*;\n", "", text, flags=re.M)
 if count != 1:
     sys.exit("fit_enable_1 not found once in the DEF")
 open(target, "w").write(merged)
