@@ -10,7 +10,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
 
-.PHONY: ci model-test vectors bench signoff-ci fit-enables fit-enables-bad clean
+.PHONY: ci model-test vectors bench signoff-ci signoff fit-enables fit-enables-bad clean
 
 # MODEL AND VECTORS
 model-test:
@@ -37,6 +37,14 @@ fit-enables-bad: $(PLACED_DEF)
 	mkdir -p build/checks
 	python3 tests/cases/deliberate_fault_merged_enable.py $(PLACED_DEF) build/checks/merged_enable.def
 	! python3 tests/fit_enables/check_fit_enables.py build/checks/merged_enable.def
+
+# SIGN-OFF
+# The whole level from a clean checkout to GDS, the sign-off command and the project's checks on
+# the routed layout. It runs outside CI.
+signoff: vectors flow-final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks xcheck CHECK_DEF=$(FLOW_RESULTS)/6_final.def
+	python3 tests/fit_enables/check_fit_enables.py $(FLOW_RESULTS)/6_final.def
 
 # CONTINUOUS INTEGRATION
 ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad
