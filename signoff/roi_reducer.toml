@@ -35,7 +35,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
-reason = "The kit's SRAM view limits these pins to 0.04 ns, which no cell drives; the SDC holds them to 0.5 ns."
+reason = "The kit's SRAM view limits these pins to 0.04 ns, which no cell drives. Sign-off holds them to the SDC's 1.0 ns, and the flow repairs them against its copy of the view at 0.5 ns."
 
 # SCAN
 [[inserted]]
