@@ -4,7 +4,7 @@ R07: sign-off's netlist checks on the placed design
 No routed layout exists yet (R05), so we ran the sign-off checks that need only netlists on the placed design of
 R02's flow. The sign-off command reads the final layout from ``files.def``, so these runs used a copy of
 ``signoff/roi_reducer.toml`` in ``build/`` whose ``def`` named the placed DEF (``build/flow/roi_reducer.placed.def``).
-Nothing else differed. The DEF was placed from the RTL before the clock gates were opened during reset.
+Nothing else differed. The design was the 30-lane RTL with the clock gates open during reset.
 
 =========== ======== ======= =====================================================================================
 Check       Verdict  Seconds What it covered
