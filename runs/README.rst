@@ -19,3 +19,6 @@ R01 gives the 30-lane figures. Its area is the synthesized cell area without the
 area are the placed standard cells without taps, and R04's hold is the worst of both modes at ff_n40C_1v95. R02's
 overflow comes from a global route of its placed database in R03. R06 gives the best of eleven global routes with
 a taller central channel, emptier channels or a sparser met4 grid (runs/r06_channel_height.rst).
+
+R07 (runs/r07_checks_on_placement.rst) holds no layout figures: it records the sign-off gatesim, structure and
+crossing checks on the placed netlist, which all passed.
