@@ -25,7 +25,7 @@ been made.
        0 both use port 0 of buffer 0, and the rescan reads tile 2's pixels.
      - high
      - The loader starts on a buffer only once that buffer's rescan has ended. Rescan and load take 1,673 of the
-       10,292 cycles of the other buffer's search.
+       10,302 cycles of the other buffer's search.
      - test=workload and test=tiles, fit sums against the model with four and sixteen tiles. No assertion inside
        the block checks that a macro is never read and written in one cycle.
    * - DR-2
@@ -73,7 +73,7 @@ been made.
        and 92,076 cycles for the workload, over the limit of 90,000.
      - medium
      - A parameter check holds ``LANES`` to 23 .. 32.
-     - test=workload, frame_cycles 75,852 at 30 lanes. The check stops synthesis and the Verilator build at 22 and
+     - test=workload, frame_cycles 75,892 at 30 lanes. The check stops synthesis and the Verilator build at 22 and
        33 lanes, seen in a unit test and not recorded in runs/.
    * - DR-8
      - At dx = -7 a rescan row needs window words 0 to 16 from one port in 16 cycles, so a tile's rescan takes 544
@@ -152,7 +152,7 @@ been made.
        37,000 cells picks 30 lanes, for which the plan's lane tables, cycle budget, regions and clock gates were not
        written.
      - medium
-     - ``LANES`` is 30: ten rounds, 10,292 cycles a search and 11 lanes gated in the last round. The plan is
+     - ``LANES`` is 30: ten rounds, 10,302 cycles a search and 11 lanes gated in the last round. The plan is
        redone for 30 lanes.
      - R01, R02, test=workload and test=tiles.
    * - A-2
@@ -182,14 +182,14 @@ been made.
        at once, a late vector would land in the next frame's vector store and late sums in its fit.
      - high
      - After an abandon the next frame waits until a running search, rescan, median or solve has ended, up to one
-       search (10,292 cycles).
+       search (10,302 cycles).
      - test=early, early starts in every phase.
    * - A-6
      - The reduction reads the lanes one a cycle through a 30-way select of 31 bits in place of the planned compare
        chain along the lanes, so the select's wires span the whole lane row. Taking its 1,356 cells out of a
        placement lowered the overflow from 176,183 to 110,729 tracks (R03).
      - high
-     - None yet. A compare chain that passes each lane's best score to the next lane, one lane a cycle, would take
-       the select off the row.
+     - A compare chain: each lane's best moves one lane a cycle toward lane 0 through the lanes' own best registers,
+       and one compare stage sits at lane 0. The clocked design's overflow fell from 62,077 to 40,039 tracks (R08).
      - test=tiles, whose ramp frame catches a lane that loses a high bit of its score. Global routing overflows, as
        for DR-12 (R05).

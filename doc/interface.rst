@@ -193,7 +193,7 @@ waiting at the input during that time abandons the frame, in any phase, within f
   last line without ``tlast``. The next frame starts, and takes its snapshot, only once they have all been accepted.
   A stalled compositor therefore holds the next frame back.
 * A search, rescan or solve that is running when the frame is abandoned runs to its end before the next frame
-  starts. An abandon during a search can therefore hold the next frame back by up to one tile's search (10,292
+  starts. An abandon during a search can therefore hold the next frame back by up to one tile's search (10,302
   cycles).
 * Reference beats left over from the abandoned frame are discarded while the next frame waits for its reference
   ``tuser``.

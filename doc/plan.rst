@@ -45,10 +45,10 @@ LANES    Rounds Rounds x 1,024
 29 to 32 10     10,240
 ======== ====== ================
 
-``LANES`` is 30 (R01). A search takes rounds x 1,024 + 33 + V cycles from ``search_start`` to ``vector_valid``,
-where V is the number of lanes still valid in the last round. At 30 lanes the last round holds candidates 270 to
-299, of which 19 are real. The other 11 lanes are clock-gated for that round and take no part in the compare, and a
-search takes 10 x 1,024 + 33 + 19 = 10,292 cycles. At its end the lanes' best scores are reduced to the tile vector
+``LANES`` is 30 (R01). A search takes rounds x 1,024 + 32 + LANES cycles from ``search_start`` to
+``vector_valid``, the last term being the compare chain described below. At 30 lanes the last round holds candidates
+270 to 299, of which 19 are real. The other 11 lanes are clock-gated for that round and take no part in the compare,
+and a search takes 10 x 1,024 + 32 + 30 = 10,302 cycles. At its end the lanes' best scores are reduced to the tile vector
 and its ambiguity flag (a second candidate with the winning score).
 
 A search runs row by row, 32 cycles for each live row and 32 rows a round. The candidates of a round are
@@ -78,7 +78,7 @@ Data are used two cycles after their address. The fitter's pipeline has an input
 ``fit_enable_0`` and ``fit_enable_1``), two product stages, a pair-sum stage and the accumulate into N, Sx, Sy, Sxx
 and Sxy over every tile of the frame. ``rescan_done`` comes 521 cycles after ``rescan_start``. For t >= 2 the loader
 starts on a buffer only once the rescan of tile t-2 has left it, so rescan and load together take 521 + 1,152 =
-1,673 cycles of the 10,292-cycle search that runs in the other buffer meanwhile.
+1,673 cycles of the 10,302-cycle search that runs in the other buffer meanwhile.
 
 Median and solve
 ~~~~~~~~~~~~~~~~
@@ -126,17 +126,17 @@ Term                             256 x 256, T = 4 1024 x 1024, T = 16
 ================================ ================ ===================
 snapshot, at most                16               16
 first load (window, 1,152 beats) 1,152            1,152
-search, 10,292 a tile            41,168           164,672
+search, 10,302 a tile            41,208           164,832
 last rescan                      521              521
 solve                            189              189
 stitch pass, H x W / 2           32,768           524,288
 stitch pipeline                  11               11
-sum                              75,825           690,849
-measured                         75,852           690,896
+sum                              75,865           691,009
+measured                         75,892           691,056
 ================================ ================ ===================
 
 The measured figures are the ``frame_cycles`` of bench run test=workload and of the tests/frame_1024 check. The
-other 27 and 47 cycles go to the hand-offs between the steps. The workload thus has 14,148 cycles of margin against
+other 27 and 47 cycles go to the hand-offs between the steps. The workload thus has 14,108 cycles of margin against
 the specification's limit of 90,000. The 1024 x 1024 frame takes 9.2 ms at 75 MHz, under a third of the 33 ms frame
 period.
 
@@ -199,9 +199,10 @@ SAD array. ``sad_lane`` registers the absolute difference of its two pixels and 
 next cycle. Over its rounds it keeps its best score, its round and a tie flag, set when a later candidate of the same
 lane reaches the same score. Each lane has a clock gate, off while the lane is idle and in a round where its candidate
 is 289 or more. Each lane's shadow entry has its own gate, open only when the entry shifts, so the entry needs no hold
-multiplexer. After the last round the reduction reads the lanes one a cycle through a lane select and keeps the lowest
-score, the lowest candidate among equal scores and the ambiguity flag. The lane select is a 30-way multiplexer of 31
-bits, in place of the compare chain along the lanes that was first planned. The median unit holds up to sixteen vectors
+multiplexer. After the last round each lane's best score, round and tie flag move one lane a cycle toward lane 0 through
+the lanes' own best registers, and one compare stage at lane 0 keeps the lowest score, the lowest candidate among
+equal scores and the ambiguity flag. Every wire of the reduction thus runs between neighbouring lanes. The first
+build read the lanes through a 30-way select of 31 bits across the whole row instead (R05, R08). The median unit holds up to sixteen vectors
 in a store with its own clock gate and leaves the ambiguous ones out.
 
 Gain fitter. The input stage registers the two pixel pairs of each rescan cycle and two per-pixel enables. Each enable
@@ -456,8 +457,8 @@ total                                                              622
 
 The 622 wires need 97% of the 638 tracks that met1 and met3 give at 80%, before the power via stacks described under
 Power grid. The plan counted 500 wires here, with an 80-bit feed whose wires also carried the rescan pair. The 112-bit
-feed and the fitter's own 128 bits from hub A are what raise the count. The reduction's lane select also runs along the
-whole lane row.
+feed and the fitter's own 128 bits from hub A are what raise the count. The first build's lane select also ran along
+the whole lane row, until the compare chain replaced it (R08).
 
 Global routing does not route the block. On R02's placement the gcells of met1 to met4 lack 73,261 tracks, no placement
 of R03 came below 43,323, and the clocked design of R05 lacks 62,077, the largest share on met2. The router puts the
@@ -466,9 +467,10 @@ macro edges except at the mouths of the margins and of channels A to C, so every
 channel or margin takes one of the mouths' vertical tracks (R05). A netlist with the planned 24 lanes, placed without
 regions, still lacked 56,414 tracks (R03), so the lane count is not the main cause.
 
-None of the remedies below has been tried. The rescan words can travel on the lane feed's wires, as first planned, which
-takes 128 captured bits off the lane row. A compare chain that passes each lane's best score to the next lane, one lane
-a cycle, would take the lane select's wires off the row. The central channel's straps can lose their via stacks, as
+The compare chain along the lanes lowered the clocked design's overflow from 62,077 to 40,039 tracks (R08), and a
+taller central channel or emptier channels lower it further without closing it (R06). The remedies below have not
+been tried. The rescan words can travel on the lane feed's wires, as first planned, which takes 128 captured bits off
+the lane row. The central channel's straps can lose their via stacks, as
 planned. The loader's path can narrow to one word a cycle, which saves 32 wires and adds 512 cycles to the first load
 (76,364 cycles for the workload, still within 90,000). The central channel of 295.63 um in the table of possible
 channels would give 36% more tracks for 78 um more die height.

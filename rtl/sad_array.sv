@@ -59,8 +59,9 @@ module sad_array #(
   logic        compare;
   logic        compare_first;
   logic [3:0]  compare_round;
-  logic        scan_active;
-  logic [4:0]  scan_lane;
+  logic        chain_shift;
+  logic        chain_read;
+  logic [4:0]  chain_lane;
 
   logic        tap_clock;
   logic [47:0] feed_stream;
@@ -74,16 +75,6 @@ module sad_array #(
   logic [3:0]  lane_round [LANES];
   logic [LANES-1:0] lane_tie;
 
-  logic [25:0] scan_pick_sad;
-  logic [3:0]  scan_pick_round;
-  logic        scan_pick_tie;
-  logic        scan_valid;
-  logic        scan_first;
-  logic        scan_last;
-  logic [25:0] scan_sad;
-  logic [3:0]  scan_round;
-  logic [4:0]  scan_index;
-  logic        scan_tie;
   logic        sad_less;
   logic        sad_equal;
   logic        position_less;
@@ -143,8 +134,9 @@ module sad_array #(
     .compare          (compare),
     .compare_first    (compare_first),
     .compare_round    (compare_round),
-    .scan_active      (scan_active),
-    .scan_lane        (scan_lane)
+    .chain_shift      (chain_shift),
+    .chain_read       (chain_read),
+    .chain_lane       (chain_lane)
   );
 
   // FEEDS
@@ -176,6 +168,9 @@ module sad_array #(
     logic [15:0] shadow_entry;
     logic [15:0] tap_right;
     logic [15:0] shadow_right;
+    logic [25:0] chain_sad;
+    logic [3:0]  chain_round;
+    logic        chain_tie;
 
     if (lane == 0) begin : g_first
       assign tap_end = tap_head_end == 5'd0;
@@ -202,9 +197,15 @@ module sad_array #(
     if (lane < LANES - 1) begin : g_chain
       assign tap_right = tap[lane + 1];
       assign shadow_right = shadow[lane + 1];
+      assign chain_sad = lane_sad[lane + 1];
+      assign chain_round = lane_round[lane + 1];
+      assign chain_tie = lane_tie[lane + 1];
     end else begin : g_top
       assign tap_right = feed_stream[16 * SLOT +: 16];
       assign shadow_right = feed_preload[16 * SLOT +: 16];
+      assign chain_sad = 26'd0;
+      assign chain_round = 4'd0;
+      assign chain_tie = 1'b0;
     end
 
     assign lane_valid[lane] = 6'(lane) < tap_lanes;
@@ -249,6 +250,10 @@ module sad_array #(
       .compare          (compare),
       .compare_first    (compare_first),
       .compare_round    (compare_round),
+      .chain_shift      (chain_shift),
+      .chain_sad        (chain_sad),
+      .chain_round      (chain_round),
+      .chain_tie        (chain_tie),
       .best_sad         (lane_sad[lane]),
       .best_round       (lane_round[lane]),
       .best_tie         (lane_tie[lane])
@@ -256,60 +261,37 @@ module sad_array #(
   end
 
   // REDUCTION
-  // A lane's round and index order its candidates as the candidate numbers do, so the scan order does not matter.
-  always_comb begin
-    scan_pick_sad = 26'd0;
-    scan_pick_round = 4'd0;
-    scan_pick_tie = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (scan_lane == 5'(lane)) begin
-        scan_pick_sad = lane_sad[lane];
-        scan_pick_round = lane_round[lane];
-        scan_pick_tie = lane_tie[lane];
-      end
-    end
-  end
-
+  // The lanes pass their best toward lane 0, one lane a cycle, and only lane 0 reaches the compare.
+  // Lanes are read in lane order, not candidate order, so an equal score still compares the candidates.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_valid <= 1'b0;
       winner_done <= 1'b0;
       candidate_done <= 1'b0;
       split_done <= 1'b0;
       vector_valid <= 1'b0;
     end else begin
-      scan_valid <= scan_active;
-      winner_done <= scan_valid && scan_last;
+      winner_done <= chain_read && chain_lane == 5'(LANES - 1);
       candidate_done <= winner_done;
       split_done <= candidate_done;
       vector_valid <= split_done;
     end
   end
 
-  always_ff @(posedge clk) begin
-    scan_sad <= scan_pick_sad;
-    scan_round <= scan_pick_round;
-    scan_tie <= scan_pick_tie;
-    scan_index <= scan_lane;
-    scan_first <= scan_lane == 5'(LANES - 1);
-    scan_last <= scan_lane == 5'd0;
-  end
-
-  assign sad_less = scan_sad < winner_sad;
-  assign sad_equal = scan_sad == winner_sad;
-  assign position_less = {scan_round, scan_index} < {winner_round, winner_lane};
+  assign sad_less = lane_sad[0] < winner_sad;
+  assign sad_equal = lane_sad[0] == winner_sad;
+  assign position_less = {lane_round[0], chain_lane} < {winner_round, winner_lane};
 
   always_ff @(posedge clk) begin
-    if (scan_valid && (scan_first || sad_less)) begin
-      winner_sad <= scan_sad;
-      winner_round <= scan_round;
-      winner_lane <= scan_index;
-      winner_ambiguous <= scan_tie;
-    end else if (scan_valid && sad_equal) begin
+    if (chain_read && (chain_lane == 5'd0 || sad_less)) begin
+      winner_sad <= lane_sad[0];
+      winner_round <= lane_round[0];
+      winner_lane <= chain_lane;
+      winner_ambiguous <= lane_tie[0];
+    end else if (chain_read && sad_equal) begin
       winner_ambiguous <= 1'b1;
       if (position_less) begin
-        winner_round <= scan_round;
-        winner_lane <= scan_index;
+        winner_round <= lane_round[0];
+        winner_lane <= chain_lane;
       end
     end
   end

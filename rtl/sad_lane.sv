@@ -10,6 +10,10 @@ module sad_lane (
   input  logic        compare,
   input  logic        compare_first,
   input  logic [3:0]  compare_round,
+  input  logic        chain_shift,       // take the next lane's best, one lane toward lane 0
+  input  logic [25:0] chain_sad,
+  input  logic [3:0]  chain_round,
+  input  logic        chain_tie,
   output logic [25:0] best_sad,
   output logic [3:0]  best_round,
   output logic        best_tie
@@ -22,7 +26,8 @@ module sad_lane (
   logic [25:0] sum;
 
   // CLOCK GATE
-  // The gate stays open for two cycles after the last valid pixel, for its accumulate and the compare.
+  // The gate stays open for two cycles after the last valid pixel, for its accumulate and the compare,
+  // and while the reduction chain shifts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_1 <= 1'b0;
@@ -36,7 +41,7 @@ module sad_lane (
   clock_gate u_clock_gate (
     .clock       (clk),
     .reset_n     (rst_n),
-    .enable      (lane_valid || valid_1 || valid_2),
+    .enable      (lane_valid || valid_1 || valid_2 || chain_shift),
     .test_enable (test_enable),
     .gated_clock (lane_clock)
   );
@@ -70,6 +75,10 @@ module sad_lane (
       end else if (sum == best_sad) begin
         best_tie <= 1'b1;
       end
+    end else if (chain_shift) begin
+      best_sad <= chain_sad;
+      best_round <= chain_round;
+      best_tie <= chain_tie;
     end
   end
 

@@ -29,16 +29,16 @@ module search_schedule #(
   output logic        compare_first,
   output logic [3:0]  compare_round,
 
-  output logic        scan_active,
-  output logic [4:0]  scan_lane
+  output logic        chain_shift,
+  output logic        chain_read,
+  output logic [4:0]  chain_lane             // lane whose best lane 0 holds while chain_read is high
 );
 
   localparam int CANDIDATES = 289;
   localparam int ROUNDS = (CANDIDATES + LANES - 1) / LANES;
   localparam int LAST_ROUND = ROUNDS - 1;
-  localparam int LAST_LANES = CANDIDATES - LAST_ROUND * LANES;
-  // The scan reads lane LAST_LANES - 1 in the first cycle after the final compare.
-  localparam int SCAN_START = 32 * 32 + 6 - LANES + LAST_LANES;
+  // The last compare comes at row 32 column 6, and the chain starts in the next cycle with every lane's best final.
+  localparam int CHAIN_START = 32 * 32 + 6;
   localparam logic [4:0] PROLOGUE_COLUMN = 5'd11;
   localparam logic [4:0] PRELOAD_LOAD = 5'd13;
   localparam logic [4:0] PRELOAD_FIRST = 5'd14;
@@ -147,7 +147,7 @@ module search_schedule #(
       column <= PROLOGUE_COLUMN;
     end else if (running) begin
       column <= column + 5'd1;
-      if (scan_active && scan_lane == 5'd0) begin
+      if (chain_read && chain_lane == 5'(LANES - 1)) begin
         running <= 1'b0;
       end
       if (row_end && prologue) begin
@@ -469,18 +469,21 @@ module search_schedule #(
     compare_first <= row == 6'd0 && round == 4'd1;
   end
 
-  // REDUCTION SCAN
-  // Lanes gated in the last round are final before it ends, so the scan starts with them, from the top lane down.
+  // REDUCTION CHAIN
+  // Lane 0 holds lane k's best k cycles into the chain, so the chain shifts in all but its last cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_active <= 1'b0;
-      scan_lane <= 5'd0;
-    end else if (running && !prologue && round == 4'(LAST_ROUND) && {row, column} == 11'(SCAN_START)) begin
-      scan_active <= 1'b1;
-      scan_lane <= 5'(LANES - 1);
-    end else if (scan_active) begin
-      scan_active <= scan_lane != 5'd0;
-      scan_lane <= scan_lane - 5'd1;
+      chain_shift <= 1'b0;
+      chain_read <= 1'b0;
+      chain_lane <= 5'd0;
+    end else if (running && !prologue && round == 4'(LAST_ROUND) && {row, column} == 11'(CHAIN_START)) begin
+      chain_shift <= 1'b1;
+      chain_read <= 1'b1;
+      chain_lane <= 5'd0;
+    end else if (chain_read) begin
+      chain_shift <= chain_lane < 5'(LANES - 2);
+      chain_read <= chain_lane != 5'(LANES - 1);
+      chain_lane <= chain_lane + 5'd1;
     end
   end
 
