@@ -68,9 +68,9 @@ seam_shift       ``BLEND.SEAM_SHIFT``
 registers        raw writes ``[address, value]``, numbers or hex strings, made after the fields above
 tiles            positions ``[x, y]`` of each tile's pixel (0, 0), of which a frame uses the first T
 scene            ``seed``, ``kind`` (``texture``, ``extreme`` or ``ramp``), ``low`` and ``high`` pixel values,
-                 ``flat``, ``saturated`` and ``balanced`` tile lists, ``flat_value``, ``balanced_level`` and
-                 ``balanced_step``, ``match_motion`` for extreme scenes, ``gradient`` and ``texture`` for ramp
-                 scenes
+                 ``flat``, ``saturated``, ``balanced`` and ``periodic`` tile lists, ``flat_value``,
+                 ``balanced_level``, ``balanced_step`` and ``period``, ``match_motion`` for extreme scenes,
+                 ``gradient`` and ``texture`` for ramp scenes
 noise            amplitude of the uniform noise added to live pixels (default 16)
 seed             seed of the per-frame noise and stray beats
 knobs            ``stall_live``, ``stall_ref``, ``stall_cmp``, ``reset_kind``, ``reset_cycle`` (testbench only)
@@ -108,8 +108,15 @@ A balanced tile has a live block at ``balanced_level`` (30,000 by default), what
 and noise, and a scene around it that holds ``balanced_level`` minus or plus ``balanced_step`` (1,000 by default)
 at random. Every candidate then scores the same SAD and the tile is ambiguous, but the pairs of the fit rescan
 differ from one candidate to the next, so the sums show which candidate the block took as the tile vector.
-The scene around a flat, saturated or balanced tile reaches ten pixels beyond the tile, so two such tiles must
-not be neighbours, or one would change the other's window.
+
+A periodic tile has a scene around it whose rows each repeat a random pattern of ``period`` pixels (3 by default)
+from ``low`` to ``high``. The live block is taken from that scene like any other. Candidates in the row of the
+tile's motion whose dx differ by whole periods read the same window block, so they score the same lowest SAD and
+the tile is ambiguous, whatever the brightness, offset and noise. Their fit pairs are the same too, so any of them
+as the tile vector gives the same rescan sums, and only the median shows whether the block found the tie.
+
+The scene around a flat, saturated, balanced or periodic tile reaches ten pixels beyond the tile, so two such
+tiles must not be neighbours, or one would change the other's window.
 
 A ramp scene is the plane ``low + gx x + gy y`` over the canvas, with ``gradient`` = ``[gx, gy]`` (``[4, 6]`` by
 default), plus a uniform texture of up to ``texture`` (20 by default) either way. With a brightness of 1.0, no offset
@@ -163,14 +170,14 @@ or the next frame would take it for its own.
 Before it writes a case the generator checks the following, and stops with a message when one fails:
 
 * every tile lies inside the region of interest
-* a tile is ambiguous exactly when its scene makes it flat, saturated or balanced
+* a tile is ambiguous exactly when its scene makes it flat, saturated, balanced or periodic
 * each ``expect`` entry holds (vectors, median, shift, degenerate, g, o and o_rel ranges, clamped g_rel, saturated
   o_rel)
 * a second, independent pass of the model over the finished streams gives the same outputs and fits as the
   frame-by-frame build
 * every file fits the testbench's arrays of 2^18 entries
 
-Generating all cases takes about 2 seconds and writes 5.0 MB.
+Generating all cases takes about 2 seconds and writes 5.5 MB.
 
 Cases
 ~~~~~
@@ -183,9 +190,10 @@ Case          Frames Abandoned Live      Ref      Expected Cycles   Content
 ============= ====== ========= ========= ======== ======== ======== ==================================================
 workload      1      0         34,816    37,376   32,768   75,692   256 x 256, four tiles, reset configuration
 steady        4      0         14,336    16,896   12,288   61,104   steady scene 10% brighter, shift (3, -2), one tile
-fit_cases     4      0         65,536    83,456   51,200   345,776  odd and even dx, a 9-row motion, two saturated
+fit_cases     5      0         80,896    102,016  64,000   411,740  odd and even dx, a 9-row motion, two saturated
                                                                     tiles among four, sixteen tiles with balanced
-                                                                    tiles, a ramp scene
+                                                                    tiles, a ramp scene, five tiles with two vectors
+                                                                    of lane 11 and a periodic tile
 fit_extreme   6      0         15,360    19,200   12,288   85,512   o near -70,000, clamped g_rel, saturated o_rel,
                                                                     uniform and nearly uniform live tile
 stalls        2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
@@ -210,6 +218,14 @@ Notes on the cases:
   more than ten times higher, and no candidate scores 2^17 or more. A lane whose compare loses or flips a high
   bit of its score, or a lane that never scores, therefore leaves a wrong vector. Tile 3 is flat at 30,000, in
   buffer 1.
+* ``fit_cases`` frame 4 has five tiles of a new scene after a full-field mark. Tiles 0 and 1 move by (4, -1) and
+  (-5, -4), candidates 131 and 71, which lane 11 scores in rounds 4 and 2. Tiles 2 and 4 move by (1, 5) and (2, 6).
+  Tile 3 is periodic, so the median comes from the other four tiles and is (1, -1). It becomes (1, 5) or (2, 5) when
+  either lane 11 tile is taken as ambiguous, so ``SHIFT`` and ``dma_shift`` show a wrong tie flag in that lane.
+  Tile 3 moves by (-8, 6). Candidates 238, 241, 244, 247, 250 and 253 tie, and its vector is (-8, 6). Lane 28 scores
+  candidate 238 in round 7 and lanes 1, 4, 7, 10 and 13 score the others in round 8. The reduction reads the lanes
+  from lane 0 up, so it meets candidate 241 first and must then move the winner back to the earlier round of
+  lane 28. A winner that kept round 8 with lane 28 would be candidate 268, whose rescan sums differ.
 * In ``fit_extreme`` frame 0 gives g = 24,577 and o = -70,005 (DR-10). Frame 2 clamps g_rel at 65,535 and saturates
   o_rel at -262,144. After a new full-field mark frame 3 has a uniform live tile (num = 0, g = 0), frame 4 a nearly
   uniform one with g = 511, and frame 5 one with g = 1,148, which is not degenerate.
@@ -292,7 +308,7 @@ stitch order                           no live stitch beat is accepted before th
 solve time                             without stalls a frame's pulse comes within 256 cycles of the pulse delay of the
                                        case's first complete frame with as many tiles
 frame start                            with no output pending, a waiting ``tuser`` beat is accepted within 4 cycles plus
-                                       16 ring_clk cycles, plus one tile's search (10,292 cycles) after an early start
+                                       16 ring_clk cycles, plus one tile's search (10,302 cycles) after an early start
 abandon                                no reference beat of an abandoned frame is accepted from four cycles after the
                                        next ``tuser`` is offered until that frame starts
 ``FIT``, ``OFFSET``, ``SHIFT``         read through the ring 16 ring_clk cycles after each pulse and each completion,
@@ -375,8 +391,9 @@ steady         steady        four frames of one steady scene after a full-field 
 fit            fit_extreme   an offset near -70,000, clamped g_rel, saturated o_rel, degenerate fits       DR-10
                              below and above G_MIN, and one tile per frame
 tiles          fit_cases     odd and even dx, a 9-row motion, saturated and balanced tiles in both         DR-8, DR-9
-                             buffers, sixteen tiles, and a ramp scene whose vectors come late in their
-                             lanes
+                             buffers, sixteen tiles, a ramp scene whose vectors come late in their
+                             lanes, and a median that depends on two tiles scored in lane 11 and on a
+                             tie across five lanes
 registers      ring          reads of every address after reset and after the setup, a setup with unused
                              bits and out-of-range fields, writes of all ones, zeros and random values
                              to addresses 0x00 to 0x1F, ``FULL_FIELD`` writes of 0 and 1, packets for
@@ -384,8 +401,8 @@ registers      ring          reads of every address after reset and after the se
                              packets, and a ring reset
 ============== ============= =========================================================================== ============
 
-In the sign-off bench check the runs took 24 seconds of simulation together. The snapshot sweep was the longest at
-10 seconds and ``tiles`` the next at 5 seconds.
+In the sign-off bench check the runs took 25 seconds of simulation together. The snapshot sweep was the longest at
+10 seconds and ``tiles`` the next at 6 seconds.
 
 The rescan and solve of a frame cannot be seen at the ports, so the ``early`` run places those early starts from
 the pulse delay measured on the case's first complete frame. The rescan start is 556 cycles before that frame's
@@ -394,11 +411,14 @@ pulse and the solve start 40 cycles before it. Its search start is in the middle
 Mutants
 ~~~~~~~
 
-The sign-off mutant check caught 26 of the 30 mutants drawn over all modules, with two more proved equivalent, and
-17 of the 20 drawn in control logic. The balanced tiles of ``fit_cases`` catch a wrong bit in the window pixels of
-a buffer's search feed, which moves the vector of an ambiguous tile and so its rescan sums. The ramp frame catches a
-wrong high bit in a lane's compare and a lane that never scores. The first read after each ring reset in
-``reset_status`` catches status copies that the ring reset leaves in place.
+The sign-off mutant check on the design with the reduction chain caught 26 of the 30 mutants drawn over all modules,
+with two more proved equivalent, and 17 of the 20 drawn in control logic. The balanced tiles of ``fit_cases`` catch a
+wrong bit in the window pixels of a buffer's search feed, which moves the vector of an ambiguous tile and so its
+rescan sums. The ramp frame catches a wrong high bit in a lane's compare and a lane that never scores. Frame 4
+catches a tie flag in lane 11 that flips while the lane holds its best, through the median of its two lane 11
+tiles, and a reduction that keeps the round of the first tied lane when a later lane ties with an earlier round,
+through the rescan sums of its periodic tile. The first read after each ring reset in ``reset_status`` catches
+status copies that the ring reset leaves in place.
 
 The seven survivors change nothing that a port can show, as far as we can tell from the RTL.
 

@@ -124,6 +124,14 @@ def make_scene(spec, config, tiles):
         signs = 2 * rng.integers(0, 2, size=region.shape, dtype=np.int64) - 1
         region[...] = spec.get("balanced_level", 30000) + spec.get("balanced_step", 1000) * signs
 
+    # A periodic window repeats a random row pattern every few columns. Shifts of one row that differ
+    # by whole periods then read the same window block and score the same SAD.
+    for tile in spec.get("periodic", []):
+        region = canvas[tile_region(tiles[tile], model.REACH + 2)]
+        period = spec.get("period", 3)
+        pattern = rng.integers(low, high + 1, size=(region.shape[0], period), dtype=np.int64)
+        region[...] = np.tile(pattern, (1, -(-region.shape[1] // period)))[:, :region.shape[1]]
+
     # Extreme scenes raise the window around each tile's matching block to full scale.
     # With every live pixel below its reference the SAD is the window block's sum less a
     # constant, so the bright border keeps the true shift the unique minimum.
@@ -233,7 +241,7 @@ def inject_errors(frame, beats):
 # INTENT CHECKS
 def check_intent(name, index, frame, scene, config, result):
     expect = frame.get("expect", {})
-    special = {tile for key in ("flat", "saturated", "balanced") for tile in scene["spec"].get(key, [])}
+    special = {tile for key in ("flat", "saturated", "balanced", "periodic") for tile in scene["spec"].get(key, [])}
     for tile, search in enumerate(result.searches):
         if not frame.get("allow_ambiguous") and search.ambiguous != (tile in special):
             raise CaseError(f"{name} frame {index} tile {tile}: ambiguous is {search.ambiguous}")
