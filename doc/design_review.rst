@@ -57,9 +57,9 @@ been made.
        8.84 um from any VSS strap. No macro connects, and the grid and IR checks fail.
      - high
      - The chip's pattern (VDD and VSS every 75.03 um, pair pitch 150.05 um) is in the integration notes, and the
-       floorplan places both macro rows from it, six pair pitches apart.
-     - R02, the floorplan check finds a met5 strap on each supply rail of all eight macros. Planned: sign-off's
-       macros, grid and ir checks.
+       floorplan places both macro rows from it, the north row on the macro's other rail pair (A-7).
+     - R09: the floorplan check finds a met5 strap on each supply rail of all eight macros, and sign-off's macros,
+       grid and ir checks pass.
    * - DR-6
      - Capture flip-flops at the channel mouth would put about 570 um of wire on ``dout0[31]``, about 79 fF against
        the pin's 27.56 fF, and the address drivers too far from their pins for their slew.
@@ -101,8 +101,8 @@ been made.
      - medium
      - Units are spread by area, at most 60% in each region that the floorplan check measures and 55% within 60 um
        of the fitter's accumulate enables. The flow holds these limits with partial placement blockages.
-     - R03, every region within 60% and 53.8% around the enables. Fenced in lane order, 30 lanes fill the lane row
-       to 60.5% (R03).
+     - R09, every region within 60% but 58.2% around the enables, which stays open in the pending list. Fenced in
+       lane order, 30 lanes fill the lane row to 60.5% (R03).
    * - DR-12
      - With 128 captured bits leaving each hub, about 323 horizontal wires cross the central channel between hub A
        and channel B against 255 usable met3 tracks.
@@ -110,8 +110,8 @@ been made.
      - Each hub sends a lane feed in place of its captured words, and the lane row was to have no power via
        stacks. As built the feed is 112 bits wide, the fitter takes the captured words as well (A-2), and the grid
        has a via stack on every rail of the central channel at every met4 strap.
-     - Not met. Global routing lacks 73,261 tracks on R02's placement, at least 43,323 on every placement of R03
-       and 62,077 on the clocked design (R05), with their congestion maps.
+     - Met in R09, after the compare chain (A-6) and the floorplan change (A-7): one gcell edge short in global
+       routing and no violation after detailed routing. R02 to R08 lacked 4,800 to 73,000 tracks.
    * - R2-1
      - Tiles outside the region of interest: with DOSE_GAIN 4, ALPHA 0.25, a full-field level of 4,000 and a
        peripheral live level of 1,000, the fit carries the dose ratio and the blend gives 1,750 in place of 4,000.
@@ -191,5 +191,14 @@ been made.
      - high
      - A compare chain: each lane's best moves one lane a cycle toward lane 0 through the lanes' own best registers,
        and one compare stage sits at lane 0. The clocked design's overflow fell from 62,077 to 40,039 tracks (R08).
-     - test=tiles, whose ramp frame catches a lane that loses a high bit of its score. Global routing overflows, as
-       for DR-12 (R05).
+     - test=tiles, whose ramp and lane-11 frames catch faults in the lanes' compare and the chain. R08 and R09 for
+       the routing.
+   * - A-7
+     - The first floorplan, a 217.2 um central channel with channels and margins as full as the central channel and
+       met4 strap pairs every 27.14 um, sends the datapath's own nets through the channel mouths. Its clocked design
+       lacked 40,039 tracks even with the compare chain (R08), and 6,085 with a 445.7 um channel (R06).
+     - high
+     - The north row stands on the macro's other rail pair for a 295.63 um central channel (die 1,667.36 um tall,
+       1.24:1), channels A to C take at most 12% of their rows, and met4 straps come every 108.56 um. Starting
+       utilization falls to 38.5% against the requirement's 44%, which stays open in the pending list.
+     - R09: global and detailed routing, and every sign-off check but electrical.

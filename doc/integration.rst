@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``roi_reducer`` is a hard block of 2,065.68 x 1,591.20 um with eight SRAM macros in two rows and a 217.2 um channel
+``roi_reducer`` is a hard block of 2,065.68 x 1,667.36 um with eight SRAM macros in two rows and a 295.63 um channel
 between them. It owns met1 to met4, for its signals and for its own power grid with met4 straps in its channels, margins
 and central channel. The chip owns met5. The block relies on the chip's met5 straps for all of its power and draws them
 in its own layout at exactly the chip's positions, as its supply pins. The design and its derivations are in the design
@@ -14,12 +14,12 @@ Met5 straps
 
 The chip's straps over the block alternate VDD and VSS. Each VSS strap lies 75.03 um above a VDD strap, and the
 pattern repeats every 150.05 um. The block expects the first VDD strap's centre 8.35 um above its south die edge,
-which puts eleven straps of each net over it:
+which puts twelve VDD and eleven VSS straps over it:
 
 === ================================================= =====
 Net Strap centres, um                                 Count
 === ================================================= =====
-VDD 8.35 + 150.05 k, k = 0 to 10 (8.35 to 1,508.85)   11
+VDD 8.35 + 150.05 k, k = 0 to 11 (8.35 to 1,658.90)   12
 VSS 83.38 + 150.05 k, k = 0 to 10 (83.38 to 1,583.88) 11
 === ================================================= =====
 
@@ -31,8 +31,8 @@ Strap       Centre, um Feeds
 =========== ========== ===================================================================
 VDD, k = 0  8.35       VDD rail of the four south macros, 5.63 um above their south edge
 VSS, k = 4  683.58     VSS rail of the four south macros, 680.87 um above their south edge
-VDD, k = 6  908.65     VDD rail of the four north macros
-VSS, k = 10 1,583.88   VSS rail of the four north macros
+VSS, k = 6  983.68     VSS rail of the four north macros, 2.23 um above their south edge
+VDD, k = 11 1,658.90   VDD rail of the four north macros, 677.47 um above their south edge
 =========== ========== ===================================================================
 
 The block draws its straps 1.6 um wide across its whole width. The chip's straps must lie on them, centred on the
@@ -71,7 +71,7 @@ SRAM placement
 --------------
 
 The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall. The table gives their lower-left corners
-as placed in R02 and kept through R05, read from the placed DEF. The floorplan script fixes them on the plan's
+as placed in R09, read from the routed DEF. The floorplan script fixes them on the plan's
 columns.
 
 ================================= ====== =================== ===== ====== =========== ==================
@@ -79,12 +79,12 @@ Instance                          Buffer Role                Row   Column Orient
 ================================= ====== =================== ===== ====== =========== ==================
 ``u_buffer_0/u_tile/u_macro``     0      live tile           south c0     MYR90       (82.76, 2.72)
 ``u_buffer_0/u_window_0/u_macro`` 0      window, r mod 3 = 0 south c1     R270        (579.30, 2.72)
-``u_buffer_0/u_window_1/u_macro`` 0      window, r mod 3 = 1 north c0     R90         (82.76, 903.02)
-``u_buffer_0/u_window_2/u_macro`` 0      window, r mod 3 = 2 north c1     MXR90       (579.30, 903.02)
+``u_buffer_0/u_window_1/u_macro`` 0      window, r mod 3 = 1 north c0     R90         (82.76, 981.45)
+``u_buffer_0/u_window_2/u_macro`` 0      window, r mod 3 = 2 north c1     MXR90       (579.30, 981.45)
 ``u_buffer_1/u_tile/u_macro``     1      live tile           south c2     MYR90       (1,049.84, 2.72)
 ``u_buffer_1/u_window_0/u_macro`` 1      window, r mod 3 = 0 south c3     R270        (1,546.38, 2.72)
-``u_buffer_1/u_window_1/u_macro`` 1      window, r mod 3 = 1 north c2     R90         (1,049.84, 903.02)
-``u_buffer_1/u_window_2/u_macro`` 1      window, r mod 3 = 2 north c3     MXR90       (1,546.38, 903.02)
+``u_buffer_1/u_window_1/u_macro`` 1      window, r mod 3 = 1 north c2     R90         (1,049.84, 981.45)
+``u_buffer_1/u_window_2/u_macro`` 1      window, r mod 3 = 2 north c3     MXR90       (1,546.38, 981.45)
 ================================= ====== =================== ===== ====== =========== ==================
 
 Every macro uses port 0 only. Port 1 is tied off inside the block (``csb1`` high, ``clk1`` and ``addr1`` low), and

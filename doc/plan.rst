@@ -309,14 +309,14 @@ east margin 99.72     1,960.16        72-bit pass-through run, products and sums
 core        2,059.88
 =========== ========= =============== ===========================================================
 
-The core is a whole number of sites wide, which leaves the east margin 0.28 um short of 100 um. It is 583 rows,
-1,585.76 um, tall: the 683.1 + 217.2 + 683.1 = 1,583.4 um of the macro rows and the central channel rounded up to
-whole rows. The south row is flush with the core's south edge and the north row ends 2.36 um below its north edge.
+The core is a whole number of sites wide, which leaves the east margin 0.28 um short of 100 um. It is 611 rows,
+1,661.92 um, tall: the 683.1 + 295.63 + 683.1 = 1,661.83 um of the macro rows and the central channel rounded up to
+whole rows. The south row is flush with the core's south edge and the north row ends 0.09 um below its north edge.
 The die adds 2.76 um on the west, 3.04 um on the east and one row (2.72 um) on the south and north for the pins and
-the port-1 tie wires, so it is 2,065.68 x 1,591.20 um (3.287 mm2, 1.30:1). The macros take 2.276 mm2, 69.7% of the
-core, which leaves 990,168 um2 outside them. The rows there, cut 5 um from every macro, hold 911,102 um2 in R02's
-floorplan. The synthesized cells fill 38.5% of the core outside the macros (R01), and 44.2% in the flow's synthesis
-with every flip-flop taken as its scan twin (R02).
+the port-1 tie wires, so it is 2,065.68 x 1,667.36 um (3.444 mm2, 1.24:1). The macros take 2.276 mm2, 66.5% of the
+core, which leaves 1,147,048 um2 outside them. With every flip-flop taken as its scan twin the flow's synthesis fills
+38.5% of it at the start (R09), against the requirement's 44%. The first floorplan, with a central channel of
+217.2 um, a die of 2,065.68 x 1,591.20 um and 44.2% at the start (R02), did not route (R05, R06, R08).
 
 Each macro has a keep-out of 5 um. Macros c0 and c2 are rotated so that their port-0 data edge faces east, c1 and c3
 so that it faces west, and each macro's port-0 control corner faces the central channel. Buffer 0 is the four macros
@@ -373,9 +373,11 @@ North row above the south row, um Rails used in the north row Central channel, u
 ================================= =========================== ===================
 
 At 145.58 um the lane row would not fit within the density limit and met3 would have 214 tracks across the channel
-instead of 319. At 295.63 um the die would grow by 78 um and the cells would fill only 38% of the core outside the
-macros. We take six pitches, 900.3 um, which gives the central channel of 217.2 um. The north row's VDD rail then
-lies on the seventh VDD strap and its VSS rail on the eleventh VSS strap, 0.01 um off.
+instead of 319. We first took six pitches, 900.3 um, which gives a central channel of 217.2 um, but global routing
+of that floorplan lacked 40,000 to 62,000 tracks at the mouths of the channels and margins (R05, R08). The design
+therefore takes 978.73 um, the other pair, for a central channel of 295.63 um (R09). The die grows by 76 um and the
+cells fill 38.5% of the core outside the macros at the start. The north row's VSS rail at 2.23 um then lies on a VSS
+strap and its VDD rail at 677.47 um on a VDD strap.
 
 Regions and density
 ~~~~~~~~~~~~~~~~~~~
@@ -491,8 +493,9 @@ Power grid
 Signals use met1 to met4. The grid has:
 
 * met1 rails, 0.48 um wide, along every standard-cell row
-* met4 straps, 1.6 um wide with VDD and VSS pairs every 27.14 um, in every channel and margin and across the central
-  channel, stopping at the macros' keep-outs and never over a macro
+* met4 straps, 1.6 um wide with VDD and VSS pairs every 108.56 um, in every channel and margin and across the central
+  channel, stopping at the macros' keep-outs and never over a macro. The first grid had a pair every 27.14 um, whose
+  via stacks closed met2 and met3 tracks at every rail (R06)
 * met5 straps on the chip's pattern, which the block draws 1.6 um wide as its supply pins
 * via4 along the whole length of one VDD rail and one VSS rail of every macro, where the met5 straps lie on them
 
@@ -523,7 +526,7 @@ via4 rows under the SRAMs, 2.8 mA over about 250 cuts each    under 0.1 mV
 worst rail                                                    about 13 mV (0.7%)
 ============================================================= ==================
 
-The grid as built feeds the central channel's rails every 27.14 um, which removes most of the first term, while the
+The first grid fed the central channel's rails every 27.14 um, which removes most of the first term, while the
 8,555 flip-flops of R02 raise the logic's current by about a fifth. No IR analysis has been run. The block's limit
 is measured from its met5 pins down, so the drop along the chip's straps, each of which feeds the four SRAMs of a
 row, is the chip's share of the budget.

@@ -24,12 +24,15 @@ export FLOW_TEST_PINS_FREE = 1
 
 # FLOORPLAN
 # The core holds the macro columns and channels of the floorplan (80, 80, 54, 80 and 100 um
-# beside four macros of 416.54 um) and two macro rows 900.3 um apart, 1583.4 um in all,
-# rounded up to 583 rows. The die adds one row and six sites on each side for the pins.
-export DIE_AREA = 0 0 2065.68 1591.20
-export CORE_AREA = 2.76 2.72 2062.64 1588.48
+# beside four macros of 416.54 um) and two macro rows. The north row stands six strap pitches
+# and the other rail pair above the south row, 978.73 um, which leaves a central channel of
+# 295.63 um (run R09); with 217.2 um the design did not route (R05, R06). The rows take
+# 1,661.83 um, rounded up to 611 rows. The die adds one row and six sites on each side.
+export DIE_AREA = 0 0 2065.68 1667.36
+export CORE_AREA = 2.76 2.72 2062.64 1664.64
 export MACRO_CHANNELS = 80 80 54 80 100
 export MACRO_ROW_PITCHES = 6
+export MACRO_ROW_PAIR = other
 export MACRO_HALO = 5
 # The keep-out comes from the rows cut at the macros alone; the macro placer adds none.
 export MACRO_PLACE_HALO = 0 0
@@ -47,7 +50,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MET5_STRAP_PITCH = 150.05
 export MET5_STRAP_OFFSET = 8.35
 export MET5_STRAP_WIDTH = 1.6
-export MET4_STRAP_PITCH ?= 27.14
+# Met4 straps every 108.56 um: each strap's via stacks close met2 and met3 tracks at every
+# rail, and a pitch of 27.14 um took too many of them from the central channel (R06).
+export MET4_STRAP_PITCH ?= 108.56
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = met1
@@ -56,8 +61,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export CENTRAL_DENSITY ?= 54
-export CHANNEL_DENSITY ?= 58
+# Channels A to C keep little beside the SRAMs' capture and write cells, since every net
+# between them and the central channel takes one of the mouths' scarce vertical tracks (R06).
+export CENTRAL_DENSITY ?= 58
+export CHANNEL_DENSITY ?= 12
 export MARGIN_DENSITY ?= 58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

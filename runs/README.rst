@@ -13,6 +13,8 @@ R03   placement (3_5), ideal clocks      +1.300       0          +0.314     55,0
 R04   clock tree (4_1)                   +1.166       0          +0.082     not run    n/a    47,739     511,996
 R05   global route (5_1), stopped        not timed    n/a        n/a        62,077     n/a    47,739     511,996
 R06   global route, eleven floorplans    not timed    n/a        n/a        6,085 best n/a    n/a        n/a
+R08   global route, compare chain        +1.635       0          n/a        40,039     n/a    38,672     n/a
+R09   routed, whole sign-off run         +1.466       0          +0.065     1 edge     0      47,576     501,870
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -22,3 +24,5 @@ a taller central channel, emptier channels or a sparser met4 grid (runs/r06_chan
 
 R07 (runs/r07_checks_on_placement.rst) holds no layout figures: it records the sign-off gatesim, structure and
 crossing checks on the placed netlist, which all passed.
+R08's setup figure is the flow's estimate after the clock tree and its cells the synthesized count. R09's figures
+are sign-off's, on extracted parasitics; its overflow is the one gcell edge that global routing left short.

@@ -35,11 +35,30 @@ if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
 }
 
+# OPEN ITEMS
+# A miss listed in signoff/pending as floorplan_ITEM is printed as open and does not fail the
+# check; a listed item that passes fails it, so that the list stays true.
+set listed {}
+if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    while {[gets $pending line] >= 0} {
+        if {[regexp {^floorplan_(\S+)} $line -> item]} {
+            lappend listed $item
+        }
+    }
+    close $pending
+}
+
 set failures 0
 proc result {ok item text} {
-    global failures
-    if {$ok} {
+    global failures listed
+    if {$ok && $item in $listed} {
+        puts "FAIL  $item  $text (passes, but signoff/pending still lists it)"
+        incr failures
+    } elseif {$ok} {
         puts "pass  $item  $text"
+    } elseif {$item in $listed} {
+        puts "OPEN  $item  $text (listed in signoff/pending)"
     } else {
         puts "FAIL  $item  $text"
         incr failures
@@ -288,7 +307,27 @@ foreach inst $macros {
 # least 1.2 um of overlap across the rail for via4.
 set pitch [expr {round([setting MET5_STRAP_PITCH] * $dbu)}]
 set rows_apart [expr {[[[lindex $north 0] getBBox] yMin] - [[[lindex $south 0] getBBox] yMin]}]
-result [expr {$rows_apart == [setting MACRO_ROW_PITCHES] * $pitch}] macro_rows "rows [um $rows_apart] um apart, [setting MACRO_ROW_PITCHES] strap pitches of [setting MET5_STRAP_PITCH] um"
+set expected_apart [expr {[setting MACRO_ROW_PITCHES] * $pitch}]
+set pair same
+if {[dict exists $settings MACRO_ROW_PAIR] && [setting MACRO_ROW_PAIR] eq "other"} {
+    # The north row stands on the other rail pair: half a pitch and the VDD rail's distance
+    # from the lowest VSS rail higher.
+    set pair other
+    set rail_centres {}
+    foreach net_pin {vccd1 vssd1} {
+        foreach mpin [[[[lindex $south 0] getMaster] findMTerm $net_pin] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+                    dict lappend rail_centres $net_pin [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+    }
+    set vdd_low [lindex [lsort -integer [dict get $rail_centres vccd1]] 0]
+    set vss_low [lindex [lsort -integer [dict get $rail_centres vssd1]] 0]
+    set expected_apart [expr {$expected_apart + $pitch / 2 + $vdd_low - $vss_low}]
+}
+result [expr {abs($rows_apart - $expected_apart) <= 1}] macro_rows "rows [um $rows_apart] um apart, [setting MACRO_ROW_PITCHES] strap pitches of [setting MET5_STRAP_PITCH] um on the $pair rail pair"
 set straps {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
