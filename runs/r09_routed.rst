@@ -59,3 +59,7 @@ The project's checks on the routed layout passed: the scan shift through all eig
 flip-flops each), the pass-through's two register stages on all 72 bits and both fit enable pipelines. The clock
 report (``make flow-clocks CLOCK_STAGE=6_final``) gives a spread of 0.205 ns over the 8,117 clk pins at ss, each SRAM's
 ``clk0`` within 27 to 42 ps of its capture flip-flops, and a largest clock slew of 0.136 ns at tt.
+
+A second whole run with ``--record`` on the same layout, once the slew misses were listed in ``signoff/pending``,
+ended in SIGNOFF OPEN with the same 28 checks passed (12 minutes at 12 cores). Its figures are in
+``runs/signoff.csv``.
