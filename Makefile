@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/checks.mk
+-include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
 .PHONY: ci model-test vectors bench signoff-ci signoff fit-enables fit-enables-bad clean
 
