@@ -6,7 +6,7 @@ EQUIV_JOB = tools/equiv/roi_reducer.yaml
 EQUIV_FAULT = tests/cases/deliberate_fault_gate_function.py
 EQUIV_FUNCTIONAL = constants: {scan_en: 0, test_mode: 0}
 
-.PHONY: equiv-synth equiv-place equiv-fault
+.PHONY: equiv-synth equiv-place equiv-fault equiv-differs
 
 # REFERENCE AND JOB
 # $(1) is the check's folder, $(2) options of the reference, $(3) the job's constants line.
@@ -66,3 +66,25 @@ equiv-fault: $(PLACED_DEF) $(SRAM_LIB) $(SRAM_LEF) $(EQUIV_JOB) tools/equiv/plac
 	mv $(EQUIV_BUILD)/fault/in/faulty.v $(EQUIV_BUILD)/fault/in/net.v
 	$(call equiv_run,$(EQUIV_BUILD)/fault)
 	test "$$(cat $(EQUIV_BUILD)/fault/exit_code)" = 1
+
+# NETLIST OF OTHER RTL
+# A synthesized netlist of other RTL than RTL_FILES, such as one revision's netlist against the
+# other revision's RTL, must not pass and must name every register of EQUIV_DIFFERS_AT as a point
+# that differs. A run that reaches such a point only through long sequences, as a rescan does
+# behind a tile search, ends at the budget without a trace (exit 2), which counts as well; a
+# refused input or a tool that cannot run does not.
+EQUIV_OTHER_NETLIST ?=
+EQUIV_DIFFERS_AT ?=
+EQUIV_DIFFERS_BUDGET_S ?= 60
+
+equiv-differs: $(EQUIV_OTHER_NETLIST) $(SRAM_LIB) $(EQUIV_JOB)
+	test -n "$(EQUIV_OTHER_NETLIST)" -a -n "$(EQUIV_DIFFERS_AT)"
+	$(call equiv_inputs,$(EQUIV_BUILD)/differs)
+	cp $(EQUIV_OTHER_NETLIST) $(EQUIV_BUILD)/differs/in/net.v
+	sed -i 's/^budget_wall_s: .*/budget_wall_s: $(EQUIV_DIFFERS_BUDGET_S)/' $(EQUIV_BUILD)/differs/job.yaml
+	$(call equiv_run,$(EQUIV_BUILD)/differs)
+	grep -q -x '[12]' $(EQUIV_BUILD)/differs/exit_code
+	for point in $(EQUIV_DIFFERS_AT); do \
+		grep -q -F "diagnosis: suspect: $$point\$$" $(EQUIV_BUILD)/differs/run.log \
+			|| { echo "no difference named at $$point"; exit 1; }; \
+	done
