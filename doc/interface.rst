@@ -110,7 +110,8 @@ shifts).
 
 Fit rescan. Every tile, ambiguous or not, is read again at its own vector. Each of its 1,024 pixels gives a pair
 x = W[r + 8 + dy][c + 8 + dx] (the reference) and y = L[r][c] (the live pixel). The frame's sums over all its tiles
-are N (the number of pairs), Sx, Sy, Sxx and Sxy, exact integers.
+are N (the number of pairs), Sx, Sy, Sxx and Sxy, exact integers. The second revision leaves some pairs out of
+these sums (`Second revision`_).
 
 Median. Over the tiles that are not ambiguous (K of them), each component of the tile vectors is sorted in
 ascending order and the median is element (K - 1) / 2 (integer division), the lower middle value for even K. With
@@ -166,6 +167,26 @@ Throughput. The block has 30 search lanes, so a tile's search takes S = 1,024 x 
 With every stream always ready, a frame takes about 1,152 + T x S + 512 + 300 + HEIGHT x WIDTH / 2 cycles,
 from the cycle the ``tuser`` beat is offered to the cycle the last output beat is accepted. A 256 x 256 frame with
 four tiles must complete within 90,000 cycles.
+
+Second revision
+---------------
+
+The block is built in two revisions. The base revision is the one this document describes everywhere else. The
+second revision differs only in the fit rescan, where it leaves out pixels at either end of the pixel range, since
+a clipped or dead pixel would pull the fit away from the gain of the rest of the frame.
+
+In the second revision a pair (x, y) of the fit rescan is left out when x or y is 0 or 65535. A pair that is left
+out adds nothing to N, Sx, Sy, Sxx or Sxy. Each pair is judged on its own, so of the two pixels of a beat one can
+be left out while the other counts. The solve then runs on these smaller sums unchanged. A frame whose pairs are
+all left out has N = 0 and a degenerate fit. The tests den = 0, num <= 0 and g < G_MIN are made on the smaller
+sums in the same way.
+
+Everything else is the same in both revisions. The search, the tile vectors, the median, the stitch and the cycle
+count of every phase do not change, and a pixel at 0 or 65535 still counts in the SAD. The ports and registers are
+the same, ``FIT`` and ``OFFSET`` report the second revision's solve, and ``ID`` reads the same value in both.
+
+The revision is chosen when the block is built. The two revisions are separate netlists, and no port or register
+selects between them.
 
 Stored values
 -------------

@@ -146,6 +146,15 @@ def make_scene(spec, config, tiles):
             canvas[tile_region((x, y), model.REACH)] = model.PIXEL_MAX
             canvas[block] = kept
 
+    # Speckle sets pixels at random to 0 or full scale, for the second revision's fit
+    speckle = spec.get("speckle", 0)
+    if speckle:
+        chosen = rng.random(shape) < speckle
+        extremes = model.PIXEL_MAX * rng.integers(0, 2, size=shape, dtype=np.int64)
+        canvas[chosen] = extremes[chosen]
+    for x, y, value in spec.get("pixels", []):
+        canvas[MARGIN + y, MARGIN + x] = value
+
     return {"spec": spec, "canvas": canvas, "width": config.width, "height": config.height}
 
 
@@ -195,7 +204,19 @@ def make_live(scene, frame, config, tiles, rng, noise):
             x, y = tiles[tile]
             value[y:y + model.TILE, x:x + model.TILE] = model.PIXEL_MAX
 
-    return np.where(inside_roi(config), value, (value * 4096) // config.dose_gain)
+    image = np.where(inside_roi(config), value, (value * 4096) // config.dose_gain)
+
+    # Speckle and set pixels of the live tiles
+    speckle = frame.get("speckle", 0)
+    if speckle:
+        for x, y in tiles[:config.tile_count]:
+            block = image[y:y + model.TILE, x:x + model.TILE]
+            chosen = rng.random(block.shape) < speckle
+            extremes = model.PIXEL_MAX * rng.integers(0, 2, size=block.shape, dtype=np.int64)
+            block[chosen] = extremes[chosen]
+    for x, y, value in frame.get("live_pixels", []):
+        image[y, x] = value
+    return image
 
 
 def moved(image, shift):
@@ -254,6 +275,7 @@ def check_intent(name, index, frame, scene, config, result):
                 raise CaseError(f"{name} frame {index} tile {tile}: vector {found}, wanted {wanted}")
 
     checks = {
+        "n": result.sums.n,
         "median": list(result.median),
         "shift": list(result.shift),
         "degenerate": result.degenerate,
@@ -268,9 +290,10 @@ def check_intent(name, index, frame, scene, config, result):
         if key in expect and not expect[key][0] <= found <= expect[key][1]:
             raise CaseError(f"{name} frame {index}: {key[:-6]} is {found}, wanted {expect[key]}")
 
+    # A fit whose quotient is undefined is taken only where the frame expects a degenerate fit.
     den = result.sums.n * result.sums.sxx - result.sums.sx ** 2
     num = result.sums.n * result.sums.sxy - result.sums.sx * result.sums.sy
-    if den == 0 or num < 0:
+    if (den == 0 or num < 0) and not expect.get("degenerate"):
         raise CaseError(f"{name} frame {index}: den {den} and num {num} leave g undefined")
 
 
@@ -300,8 +323,8 @@ def abandon_estimate(phase, beat, at, config):
 
 
 # CASE
-def build_case(name, case):
-    registers = model.RoiReducer()
+def build_case(name, case, revision=model.BASE):
+    registers = model.RoiReducer(revision)
     tiles = [tuple(position) for position in case.get("tiles", [])]
     noise_default = case.get("noise", 16)
 
@@ -425,7 +448,7 @@ def build_case(name, case):
         raise CaseError(f"{name}: the last frame cannot be abandoned")
 
     # Stream-driven run, checked against the frame-by-frame build
-    reference = model.RoiReducer()
+    reference = model.RoiReducer(revision)
     run = reference.run(
         writes,
         [tuple(beat[1:]) for beat in live],
@@ -515,22 +538,35 @@ def list_frames(run):
         )
 
 
+def case_revisions(case):
+    return case.get("revisions", list(model.REVISIONS))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(ROOT / "build" / "vectors"))
+    parser.add_argument("--revision", choices=model.REVISIONS, default=model.BASE)
+    parser.add_argument("--out", help="vector folder (build/vectors, or build/eco/vectors for the second revision)")
     parser.add_argument("--frames", action="store_true", help="list each frame's solve")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
-    names = arguments.cases or sorted(path.stem for path in CASES.glob("*.json"))
-    out = pathlib.Path(arguments.out)
+    revision = arguments.revision
+    default_out = ROOT / "build" / "vectors" if revision == model.BASE else ROOT / "build" / revision / "vectors"
+    out = pathlib.Path(arguments.out or default_out)
+    cases = {path.stem: json.loads(path.read_text()) for path in sorted(CASES.glob("*.json"))}
+    names = arguments.cases or [name for name, case in cases.items() if revision in case_revisions(case)]
+    for name in names:
+        if name not in cases:
+            sys.exit(f"{name}: no such case in {CASES}")
+        if revision not in case_revisions(cases[name]):
+            sys.exit(f"{name}: a case of revisions {', '.join(case_revisions(cases[name]))}, not of {revision}")
+
     print(f"{'case':<14} {'frames':>6} {'abandoned':>9} {'live':>7} {'ref':>7} {'expect':>7} {'cycles':>8} {'errors':>6}")
     total = 0
     for name in names:
         start = time.monotonic()
-        case = json.loads((CASES / f"{name}.json").read_text())
         try:
-            built = build_case(name, case)
+            built = build_case(name, cases[name], revision)
         except CaseError as error:
             sys.exit(f"{name}: {error}")
         write_case(out / name, built)

@@ -23,6 +23,12 @@ OFFSET_MAX = (1 << 18) - 1
 ERRORS_MAX = 255
 COUNTER_MASK = 0xFFFF
 
+# REVISIONS
+# The second revision leaves every pair with a live or reference pixel at 0 or 65,535 out of the fit.
+BASE = "base"
+ECO = "eco"
+REVISIONS = (BASE, ECO)
+
 # CYCLE ESTIMATE
 FIRST_LOAD_CYCLES = 1152
 LANES = 30
@@ -229,9 +235,22 @@ def rescan_pairs(tile, window, search):
     return x, y
 
 
-def pair_sums(x, y):
+def counted_pairs(x, y, revision=BASE):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
     x = np.asarray(x, dtype=np.int64).ravel()
     y = np.asarray(y, dtype=np.int64).ravel()
+    if revision == BASE:
+        return np.ones(x.size, dtype=bool)
+    return (x != 0) & (x != PIXEL_MAX) & (y != 0) & (y != PIXEL_MAX)
+
+
+def pair_sums(x, y, revision=BASE):
+    x = np.asarray(x, dtype=np.int64).ravel()
+    y = np.asarray(y, dtype=np.int64).ravel()
+    counted = counted_pairs(x, y, revision)
+    x = x[counted]
+    y = y[counted]
     return Sums(
         n=int(x.size),
         sx=int(x.sum()),
@@ -429,7 +448,10 @@ class RunResult:
 
 # CORE
 class RoiReducer:
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.registers = Registers()
         self.reset_core()
 
@@ -485,7 +507,7 @@ class RoiReducer:
 
         sums = Sums()
         for tile, window, search in zip(tiles, windows, searches):
-            sums = sums + pair_sums(*rescan_pairs(tile, window, search))
+            sums = sums + pair_sums(*rescan_pairs(tile, window, search), self.revision)
 
         median, no_vector = median_vector(searches, self.median_prev)
         g, o, degenerate = solve(sums)

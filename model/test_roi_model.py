@@ -1,3 +1,5 @@
+import json
+
 import numpy as np
 import pytest
 
@@ -301,3 +303,134 @@ def test_tile_outside_region_carries_dose_ratio():
     assert out[0, 0] == 1750
     from_full_dose = model.stitch_pixels(config, np.full((32, 64), 1000), np.full((32, 64), 4000), model.ONE, 0)
     assert from_full_dose[0, 0] == 4000
+
+
+# SECOND REVISION
+# Pixel 0 of a beat is tdata[15:0] and pixel 1 is tdata[31:16].
+def beat_pixels(*words):
+    return model.pixels_from_beats(list(words), 1, 2 * len(words))
+
+
+def test_base_revision_counts_every_pair():
+    x = [0, 65535, 20000, 30000]
+    y = [9000, 1000, 0, 65535]
+    assert model.pair_sums(x, y) == model.pair_sums(x, y, model.BASE)
+    assert model.pair_sums(x, y) == Sums(4, 115535, 75535, 4294836225 + 400000000 + 900000000, 65535000 + 1966050000)
+    assert model.RoiReducer().revision == model.BASE
+
+
+def test_unknown_revision_is_refused():
+    with pytest.raises(ValueError):
+        model.pair_sums([1], [1], "second")
+    with pytest.raises(ValueError):
+        model.RoiReducer("second")
+
+
+def test_beat_with_full_scale_pixel_0_counts_pixel_1_only():
+    y = beat_pixels(0x03E8FFFF)
+    assert y.tolist() == [[65535, 1000]]
+    x = np.array([[21000, 22000]])
+    assert model.pair_sums(x, y, model.ECO) == Sums(1, 22000, 1000, 22000 ** 2, 22000 * 1000)
+    assert model.pair_sums(x, y).n == 2
+
+
+def test_each_pixel_of_a_beat_is_judged_alone():
+    y = beat_pixels(0xFFFF03E8, 0x000007D0, 0x0BB80000)
+    x = np.array([[5000, 6000, 7000, 8000, 9000, 10000]])
+    counted = model.counted_pairs(x, y, model.ECO)
+    assert counted.tolist() == [True, False, True, False, False, True]
+    assert model.pair_sums(x, y, model.ECO) == model.pair_sums([5000, 7000, 10000], [1000, 2000, 3000])
+
+
+def test_zero_in_reference_only_is_left_out():
+    x = [0, 12000, 65535, 14000]
+    y = [11000, 12000, 13000, 14000]
+    assert model.pair_sums(x, y, model.ECO) == model.pair_sums([12000, 14000], [12000, 14000])
+
+
+def test_values_next_to_the_extremes_count():
+    x = [1, 65534, 30000, 30001]
+    y = [30000, 30001, 1, 65534]
+    assert model.pair_sums(x, y, model.ECO) == model.pair_sums(x, y)
+
+
+def test_saturated_tile_is_an_empty_degenerate_fit():
+    tile = np.full((32, 32), 65535)
+    assert model.pair_sums(tile, tile, model.ECO) == Sums()
+    assert model.solve(Sums()) == (0, 0, True)
+    assert model.relative_correction(0, 0, True, 20000, 500) == (model.ONE, 0)
+
+
+def test_degenerate_rules_apply_to_the_smaller_sums():
+    x = np.full(1024, 65535)
+    y = np.full(1024, 65535)
+    x[:2] = [56000, 60000]
+    y[:2] = [20000, 30000]
+    assert model.solve(model.pair_sums(x, y, model.ECO)) == (40960, -120000, False)
+    assert model.solve(model.pair_sums(x[1:], y[1:], model.ECO)) == (0, 0, True)
+    y[:2] = [20000, 20100]
+    g, o, degenerate = model.solve(model.pair_sums(x, y, model.ECO))
+    assert (g, degenerate) == (409, True)
+
+
+def test_mixed_tile_fits_its_ordinary_pairs():
+    rng = np.random.default_rng(5)
+    x = rng.integers(6000, 30000, size=(32, 32))
+    y = (x * 9) // 8 + rng.integers(-300, 301, size=(32, 32))
+    x[rng.random((32, 32)) < 0.05] = 0
+    x[rng.random((32, 32)) < 0.05] = 65535
+    y[rng.random((32, 32)) < 0.05] = 0
+    y[rng.random((32, 32)) < 0.05] = 65535
+    ordinary = [(a, b) for a, b in zip(x.ravel(), y.ravel()) if 0 < a < 65535 and 0 < b < 65535]
+    sums = model.pair_sums(x, y, model.ECO)
+    assert 800 < sums.n < 1000
+    assert sums == model.pair_sums([a for a, _ in ordinary], [b for _, b in ordinary])
+    g, o, degenerate = model.solve(sums)
+    assert abs(g - 18432) < 100 and not degenerate
+    assert model.solve(model.pair_sums(x, y))[0] < 16384
+
+
+def test_revisions_differ_only_where_extremes_enter_the_fit(scene):
+    writes, tile, window, image, full_field = scene
+    config = small_config(x0=16, x1=48)
+    live, ref = frame_streams(config, tile, window, image, full_field)
+    base = model.RoiReducer().run(writes, live, ref)
+    eco = model.RoiReducer(model.ECO).run(writes, live, ref)
+    assert eco.frames[0].solve.fit == base.frames[0].solve.fit
+    assert eco.expect == base.expect
+
+    bright = tile.copy()
+    bright[3, 4] = 65535
+    bright[3, 5] = 1000
+    live, ref = frame_streams(config, bright, window, image, full_field)
+    base = model.RoiReducer().run(writes, live, ref)
+    eco = model.RoiReducer(model.ECO).run(writes, live, ref)
+    assert (base.frames[0].solve.sums.n, eco.frames[0].solve.sums.n) == (1024, 1023)
+    assert eco.frames[0].solve.fit != base.frames[0].solve.fit
+
+
+# SECOND REVISION CASES
+# Every frame of eco_pair must give another FIT where the two pixels of a beat share one enable,
+# so the bench sees enables that synthesis has merged.
+def test_pair_case_tells_pixel_enables_from_beat_enables(monkeypatch):
+    import generate
+
+    pairs = []
+    pair_sums = model.pair_sums
+
+    def capture(x, y, revision=model.BASE):
+        pairs.append((np.asarray(x), np.asarray(y)))
+        return pair_sums(x, y, revision)
+
+    monkeypatch.setattr(model, "pair_sums", capture)
+    case = json.loads((generate.CASES / "eco_pair.json").read_text())
+    assert generate.case_revisions(case) == [model.ECO]
+    built = generate.build_case("eco_pair", case, model.ECO)
+    frames = built["run"].frames
+    for record, (x, y) in zip(frames, pairs):
+        counted = model.counted_pairs(x, y, model.ECO).reshape(32, 16, 2)
+        assert record.solve.sums == pair_sums(x, y, model.ECO)
+        for shared in (counted.all(axis=2), counted.any(axis=2)):
+            beat = np.repeat(shared, 2, axis=1).ravel()
+            g, o, degenerate = model.solve(pair_sums(x.ravel()[beat], y.ravel()[beat]))
+            assert model.fit_field(g, degenerate, False) != record.solve.fit

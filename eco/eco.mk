@@ -1,0 +1,62 @@
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPY_DIRS = $(sort rtl tb $(if $(ECO_PATCHES),$(shell sed -n 's|^+++ b/\([^/[:space:]]*\)/.*|\1|p' $(ECO_PATCHES))))
+ECO_DIGEST = $(ECO_DIR)/src.sha256
+ECO_STAMP = $(ECO_SRC)/.applied
+ECO_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+
+.PHONY: eco-sources eco-synth eco-synth-base eco-equiv-synth eco-equiv-base-fails eco-vectors eco-bench
+
+# PATCHED SOURCES
+# The digest file is rewritten only when the content of the copied folders or of the patches
+# changes, so a file that was only touched remakes nothing.
+$(ECO_DIGEST): FORCE
+	mkdir -p $(@D)
+	{ find $(ECO_COPY_DIRS) -type f | LC_ALL=C sort | xargs sha256sum; sha256sum $(ECO_PATCHES); } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Patches apply in name order without fuzz, so a hunk whose context has moved stops the copy.
+$(ECO_STAMP): $(ECO_DIGEST)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY_DIRS) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+			|| { rm -rf $(ECO_SRC); echo "ERROR: $$patch does not apply cleanly to the frozen sources" >&2; exit 1; }; \
+	done
+	touch $@
+
+eco-sources: $(ECO_STAMP)
+
+# SYNTHESIS
+# Both revisions take the SRAM views from build/eco/views and never from the base flow's folder.
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-synth-base:
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth_base
+
+# EQUIVALENCE
+eco-equiv-synth: eco-synth
+	$(MAKE) --no-print-directory equiv-synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth \
+		EQUIV_BUILD=$(ECO_DIR)/equiv RTL_FILES="$(ECO_RTL_FILES)"
+
+# The base revision's netlist against the patched RTL must fail, at both accumulate enables.
+eco-equiv-base-fails: eco-sources eco-synth-base
+	$(MAKE) --no-print-directory equiv-differs FLOW_BUILD=$(ECO_DIR) EQUIV_BUILD=$(ECO_DIR)/equiv \
+		RTL_FILES="$(ECO_RTL_FILES)" EQUIV_OTHER_NETLIST=$(ECO_DIR)/synth_base/roi_reducer.v \
+		EQUIV_DIFFERS_AT="u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1"
+
+# VECTORS AND BENCH
+ECO_VECTORS = $(ECO_DIR)/vectors
+
+$(ECO_VECTORS)/stamp: model/roi_model.py model/generate.py $(wildcard tests/cases/*.json)
+	python3 model/generate.py --revision eco --out $(ECO_VECTORS)
+	touch $@
+
+eco-vectors: $(ECO_VECTORS)/stamp
+
+eco-bench: eco-sources eco-vectors
+	signoff run signoff/roi_reducer_eco.toml --only lock,design,bench --out build/signoff/eco_bench

@@ -1,0 +1,45 @@
+--- a/rtl/gain_fitter.sv
++++ b/rtl/gain_fitter.sv
+@@ -80,6 +80,8 @@
+   logic        [15:0] reference_pixel_1;
+   logic               fit_enable_0;
+   logic               fit_enable_1;
++  logic               fit_pixels_0;
++  logic               fit_pixels_1;
+   logic               input_last;
+ 
+   logic        [15:0] live_operand_0;
+@@ -127,6 +129,11 @@
+     endcase
+   endfunction
+ 
++  // Pixel inside the range limits 0 and 65535
++  function automatic logic in_range(input logic [15:0] pixel);
++    in_range = pixel != 16'h0000 && pixel != 16'hFFFF;
++  endfunction
++
+   // RESCAN ADDRESSES
+   // Window row r sits in macro r mod 3 at (r / 3) x 24 + column / 2.
+   assign first_row = 5'(rescan_dy) + 5'd8;
+@@ -276,15 +283,18 @@
+     end
+   end
+ 
+-  // fit_enable_0 and fit_enable_1 load the same value here but must stay two registers, since a functional change rewrites their inputs.
++  // Each pixel is judged on the live and reference words that the same edge loads above.
++  assign fit_pixels_0 = in_range(tile_word[15:0]) && in_range(odd_shift ? carry_high : window_word[15:0]);
++  assign fit_pixels_1 = in_range(tile_word[31:16]) && in_range(odd_shift ? window_word[15:0] : window_word[31:16]);
++
+   always_ff @(posedge pipeline_clock or negedge rst_n) begin
+     if (!rst_n) begin
+       fit_enable_0 <= 1'b0;
+       fit_enable_1 <= 1'b0;
+       input_last <= 1'b0;
+     end else begin
+-      fit_enable_0 <= data_pair;
+-      fit_enable_1 <= data_pair;
++      fit_enable_0 <= data_pair && fit_pixels_0;
++      fit_enable_1 <= data_pair && fit_pixels_1;
+       input_last <= data_last;
+     end
+   end
