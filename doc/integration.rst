@@ -38,12 +38,54 @@ VDD, k = 11 1,658.90   VDD rail of the four north macros, 677.47 um above their 
 The block draws its straps 1.6 um wide across its whole width. The chip's straps must lie on them, centred on the
 positions above, so that the two merge along the block's width. The block has no other supply pins and no ring.
 
-The block's static IR drop is at most 3% per rail, measured from these straps down, with each SRAM taken at 5 mW
-(the design plan estimates about 13 mV). The drop along the chip's straps adds to it and is the chip's share. Each
-macro-row strap carries the four SRAMs of its row, 11.1 mA at 1.80 V. Taken as a line across the block fed from both
-of its edges, with 2.78 mA drawn at each macro's centre, a 1.6 um strap would drop 55 mV at the two middle macros
-and a 5 um strap 17 mV. The block's met4 straps join each macro-row strap to the other straps of its net in the
-channels, which lowers these figures, and the chip's own analysis gives the final one.
+The static IR limit of 3% per rail, 54 mV, covers the whole path from the chip's supply to the block's cells, and
+the block and the chip share it. The block's share is measured from the two ends of each met5 strap at the block's
+west and east edges, all ends taken at the nominal supply, with each SRAM at 5 mW on top of its Liberty power. The
+block's network is linear and passive, so a cell's drop is at most the block's share plus the largest drop that the
+chip leaves at any strap end.
+
+==== =================== ==================
+Net  Block's share, R09  Chip's share
+==== =================== ==================
+VDD  25.2 mV (1.40%)     28.8 mV (1.60%)
+VSS  23.3 mV (1.29%)     30.7 mV (1.71%)
+==== =================== ==================
+
+The chip's share is its drop from its supply to each strap end, with the currents below. They come from the same
+run, at 82.2 mW, and each net carries 45.7 mA in all. The last column gives the largest drop along each strap
+inside the block.
+
+=== ========== ============ ============ ========= ================
+Net Centre, um West end, mA East end, mA Strap, mA Largest drop, mV
+=== ========== ============ ============ ========= ================
+VDD 8.35       4.06         3.94         7.99      25.1
+VSS 83.38      0.69         0.88         1.57      6.1
+VDD 158.40     1.55         1.78         3.33      14.6
+VSS 233.43     0.81         0.96         1.77      7.0
+VDD 308.45     1.18         1.30         2.48      10.7
+VSS 383.48     1.20         1.25         2.45      9.3
+VDD 458.50     1.16         1.19         2.34      8.8
+VSS 533.53     1.84         1.85         3.69      13.1
+VDD 608.55     1.17         1.36         2.52      8.5
+VSS 683.58     4.65         4.89         9.54      23.2
+VDD 758.60     2.20         2.62         4.82      11.3
+VSS 833.63     4.20         4.68         8.88      18.5
+VDD 908.65     2.23         2.62         4.85      11.0
+VSS 983.68     4.65         4.79         9.44      22.7
+VDD 1,058.70   1.09         1.21         2.30      8.1
+VSS 1,133.73   1.66         1.77         3.43      12.5
+VDD 1,208.75   0.91         1.12         2.03      8.1
+VSS 1,283.78   0.97         1.16         2.12      8.4
+VDD 1,358.80   1.01         1.18         2.19      9.8
+VSS 1,433.83   0.67         0.82         1.49      5.9
+VDD 1,508.85   1.47         1.66         3.13      13.7
+VSS 1,583.88   0.58         0.70         1.28      4.8
+VDD 1,658.90   3.92         3.77         7.69      24.2
+=== ========== ============ ============ ========= ================
+
+The four macro-row straps carry the most, because each SRAM's current enters the block only through the strap on
+its rail and the block's met4 straps pass the rest on to neighbouring straps in the channels. A 1.6 um met5 strap
+may carry 16.3 mA by the technology LEF's average limit, so every strap end stays well within it.
 
 Pins
 ----

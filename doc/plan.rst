@@ -508,9 +508,10 @@ A via stack from a rail up to met4 takes the two met3 tracks beside the rail, so
 take half of met3 across the central channel where it stands. The plan therefore had the central channel's rails
 reach met4 only in the two margins and at the mouth of channel B. The grid as built connects every rail to every
 met4 strap that crosses it, in the central channel too, where R02's floorplan has 5,841 via stacks on 151 straps.
-What they cost in routing has not been measured apart.
+At the 44% outline, taking away the 31 straps that cross the central channel over the macro columns freed 1,487
+gcell tracks of the 20,210 that global routing lacked (R10).
 
-The static IR limit is 3% per rail, 54 mV of 1.80 V at the typical corner, taken from the met5 straps down. For the
+The static IR limit is 3% per rail, 54 mV of 1.80 V at the typical corner, shared with the chip (see below). For the
 planned grid we estimated the drop with each SRAM at 5 mW and the logic at about 35 mW (about 7,000 flip-flops at
 0.046 pJ a clock cycle, the clock tree and data switching), with the lane row drawing twice the block's average
 power per cell area:
@@ -527,9 +528,59 @@ worst rail                                                    about 13 mV (0.7%)
 ============================================================= ==================
 
 The first grid fed the central channel's rails every 27.14 um, which removes most of the first term, while the
-8,555 flip-flops of R02 raise the logic's current by about a fifth. No IR analysis has been run. The block's limit
-is measured from its met5 pins down, so the drop along the chip's straps, each of which feeds the four SRAMs of a
-row, is the chip's share of the budget.
+8,555 flip-flops of R02 raise the logic's current by about a fifth.
+
+The chip feeds its met5 straps from outside the block, so the drop along them inside the outline is part of the
+block's share. Sign-off takes the two ends of every strap, at the block's west and east edges, as the only supplies.
+The script signoff/power_sources.py writes these points from the final DEF for the ``[power]`` table. We estimated
+the drop for R09's layout at the power that sign-off measured on it, 82.2 mW. Each SRAM draws 5.6 mW there, its
+Liberty power and the 5 mW that the limits add, and the logic draws 37.5 mW.
+
+===================================================================== ===============
+Quantity                                                              Value
+===================================================================== ===============
+met5 strap, 1.6 um wide, 2,058.28 um between its feed points           36.7 ohm
+met4 strap, 1.6 um wide, between two straps of one net (150.05 um)     4.4 ohm
+central channel's full-width met1 rails of one net (53 VDD, 52 VSS)    0.005 ohm/um
+one SRAM at 1.80 V                                                     3.1 mA
+the four SRAMs of a macro row, on one strap                            12.4 mA
+logic, on each net                                                     20.8 mA
+===================================================================== ===============
+
+A macro-row strap fed from both ends, with its four SRAMs and nothing else on it, would drop 60.5 mV (3.4%) at its
+middle. The met4 straps of the margins and channels, one of each net in each, join it to the other straps of its
+net over the macro row, and the central channel's met4 straps join the straps over the channel. We solved a
+resistor network of the met5 straps, the met4 straps between their crossings and the central channel's met1 rails,
+with each cell's current shared between its nearest nodes. The central channel's VSS met4 straps end at its
+outermost rows and meet only the VSS strap at 833.63 um. Without the rails the estimate for VSS is therefore far
+higher, since the rails carry much of the channel's current sideways to the full-height straps in the margins and
+in channel B. Together the rails of one net conduct 3.6 times as well as a met5 strap.
+
+============================================== ======== ========
+Estimate or measurement                        VDD, mV  VSS, mV
+============================================== ======== ========
+macro-row strap alone, SRAM current only       60.5     60.5
+network of met5 and met4 straps                28.6     38.1
+network with the central channel's met1 rails  28.3     24.2
+sign-off on R09's layout                       25.2     23.3
+============================================== ======== ========
+
+Sign-off's power and ir checks on R09's layout, with the strap ends as sources, measured 1.40% on VDD and 1.29% on
+VSS against the limit of 3%. Both worst nodes are the pins of ``u_buffer_1/u_tile/u_macro``, the south macro of
+column c2, whose rails lie near the middle of the macro-row straps. The worst standard cells lie in channel B beside
+the same straps, at 22.3 mV on VDD and 19.9 mV on VSS. The estimate leaves out the via stacks and the SRAMs' own met4
+rails, which lie under the macro-row straps along 407 um of each macro and carry part of their current.
+
+The block's met4 can only share the current out more evenly. Even shared evenly over the twelve VDD straps, 3.8 mA a
+strap would still drop about 17 mV, so the strap width and the feeds at the edges set most of the block's share.
+Met4 straps in the macros' keep-outs, tied to the ends of each macro's connected rails, would lower the estimate by
+about 6 mV on VDD and 3.5 mV on VSS. We did not build them, since the drop is within its limit and one such strap
+would run along each SRAM's pin edge.
+
+Sign-off does not judge current density. The technology LEF allows 2.49 mA through one via4 cut (average, at 90 C),
+and a crossing of a 1.6 um met4 strap with a met5 strap has room for one cut only. In the same run the cut that
+joins the east margin's VSS strap (x 2,011.12 um) to the VSS strap at 833.63 um carries 2.62 mA, and its twin in the
+west margin (x 57.04 um) 2.37 mA. Every other via4 cut carries less than 2.0 mA.
 
 Timing budgets
 --------------
