@@ -37,8 +37,12 @@ for {set index 0} {$index < [llength $x_cuts] - 1} {incr index} {
         limit_density $low [$core yMin] $high $central_y $::env(MARGIN_DENSITY)
         limit_density $low $north_y $high [$core yMax] $::env(MARGIN_DENSITY)
     } elseif {$index % 2 == 0} {
-        limit_density $low [$core yMin] $high $central_y $::env(CHANNEL_DENSITY)
-        limit_density $low $north_y $high [$core yMax] $::env(CHANNEL_DENSITY)
+        set percent $::env(CHANNEL_DENSITY)
+        if {$index == 4 && [info exists ::env(CHANNEL_B_DENSITY)]} {
+            set percent $::env(CHANNEL_B_DENSITY)
+        }
+        limit_density $low [$core yMin] $high $central_y $percent
+        limit_density $low $north_y $high [$core yMax] $percent
     }
 }
 

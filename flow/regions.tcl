@@ -37,6 +37,7 @@ set hub_a_mouth [um 60]
 set hub_c_mouth [um 110]
 set pass_end [um 150]
 set output_width [um 30]
+set fitter_reach [um 100]
 set places [dict create \
     west            [list [list $west $south $c0_west $central_south] [list $west $central_south $c0_east $central_north]] \
     west_north      [list [list $west $central_north $c0_west $north]] \
@@ -52,7 +53,8 @@ set places [dict create \
     east_north      [list [list $c3_east $central_north $east [expr {$north - $pass_end}]]] \
     pass_in         [list [list $c3_east $south $east [expr {$south + $pass_end}]]] \
     pass_out        [list [list $c3_east [expr {$north - $pass_end}] $east $north]] \
-    output          [list [list [expr {$east - $output_width}] $central_south $east $central_north]]]
+    output          [list [list [expr {$east - $output_width}] $central_south $east $central_north]] \
+    fitter_input    [list [list [expr {$c1_east - $fitter_reach}] $central_south [expr {$c2_west + $fitter_reach}] $central_north]]]
 
 # LANE ROW
 # Lanes stand in lane order along the central channel from hub A to the compositor stream,
@@ -102,21 +104,21 @@ set rules {
     {^u_sad_array\.g_lane\[([0-9]+)\]\.}                         lane
     {^u_sad_array\.tap\[([0-9]+)\]}                              lane
     {^u_sad_array\.u_schedule\.}                                 channel_c_south
-    {^u_sad_array\.(u_median|scan_|winner_|candidate_done|split_done|vector_)} channel_b_north
-    {^u_sequencer\.}                                             channel_b_south
-    {^u_core_reset\.}                                            channel_b_south
-    {^u_gain_fitter\.(u_solver|g_prev|o_prev)}                   channel_c_north
-    {^u_gain_fitter\.(live_pixel|reference_pixel|carry_high|fit_enable|rescan|row_|word_count|first_word|read_|issue_|data_|prefetching|odd_shift|buffer_select|scanning|input_last)} hub_c
-    {^u_gain_fitter\.(u_cross|u_square)}                         east_south
-    {^u_gain_fitter\.(sum_|count|live_pair|reference_pair|square_pair|cross_pair|enable_|last_stage)} east_north
+    {^u_sad_array\.(u_median|scan_|winner_|candidate_done|split_done|vector_)} fitter_input
+    {^u_sequencer\.}                                             fitter_input
+    {^u_core_reset\.}                                            fitter_input
+    {^u_gain_fitter\.(u_solver|g_prev|o_prev|sum_|count)}        channel_b_north
+    {^u_gain_fitter\.(live_pixel|reference_pixel|carry_high|fit_enable|rescan|row_|word_count|first_word|read_|issue_|data_|prefetching|odd_shift|buffer_select|scanning|input_last)} fitter_input
+    {^u_gain_fitter\.(u_cross|u_square)}                         channel_b_south
+    {^u_gain_fitter\.(live_pair|reference_pair|square_pair|cross_pair|enable_|last_stage)} channel_b_south
     {^u_output_stream\.}                                         output
 }
 
 # Cells that no name places go where most of their neighbours of the same unit went.
 # Nets with many pins (clocks, resets, enables) do not vote.
 set unit_places {
-    u_sad_array   {lane channel_b_north}
-    u_gain_fitter {hub_c east_south east_north channel_c_north}
+    u_sad_array   {lane fitter_input}
+    u_gain_fitter {fitter_input channel_b_south channel_b_north}
 }
 set place_of {}
 set open {}
