@@ -69,7 +69,11 @@ export MARGIN_DENSITY ?= 58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/placement.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_first_end.tcl
+# The second placement keeps the rows within 60 um of the accumulate enables, where the first one
+# put them, at 48%, so that they stay under the plan's 55% (run R09 had 58.2%).
+export ECO_ROOM_REACH = 60
+export ECO_ROOM_DENSITY = 48
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_end.tcl
 export SCAN_CHAINS = 8
 
@@ -100,7 +104,7 @@ export SKIP_REPORT_METRICS = 1
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/eco_room.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
