@@ -1,5 +1,5 @@
 R13: a clock trunk for clk against the tree builder's own tree
-=========================================================
+==============================================================
 
 We built a trunk for ``clk`` from the floorplan and let the tree builder build only below its taps, then
 compared it with the builder's own tree on R09's placed database. Both trees were built in one work folder
