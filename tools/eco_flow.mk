@@ -1,0 +1,111 @@
+ECO_BASE ?= build/flow
+ECO_BUILD ?= build/eco/flow
+ECO_THREADS ?= 4
+ECO_NETLIST ?= build/eco/synth/roi_reducer.v
+ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1
+ECO_WORK = $(abspath $(ECO_BUILD))
+ECO_RESULTS = $(ECO_WORK)/results/sky130hd/roi_reducer/base
+ECO_LOGS = $(ECO_WORK)/logs/sky130hd/roi_reducer/base
+ECO_REPORTS = $(ECO_WORK)/reports/sky130hd/roi_reducer/base
+ECO_BASE_RESULTS = $(ECO_BASE)/results/sky130hd/roi_reducer/base
+ECO_BASE_REPORTS = $(ECO_BASE)/reports/sky130hd/roi_reducer/base
+ECO_VIEWS = $(ECO_WORK)/views
+ECO_SRAM_LIB = $(ECO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+ECO_SRAM_LEF = $(ECO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+ECO_SCAN_RECORD = $(ECO_REPORTS)/scan_chains.txt
+ECO_CHECKS = build/eco/checks
+ECO_EQUIV = build/eco/equiv_layout
+ECO_SIGNOFF = build/eco/signoff_try
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_WORK) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(ECO_THREADS) \
+	SYNTH_NETLIST_FILES=$(ECO_RESULTS)/1_2_yosys.v \
+	SRAM_VIEWS=$(ECO_VIEWS)
+
+.PHONY: eco-flow eco-checks eco-equiv eco-signoff
+
+# STARTING POINT
+# The base layout's routed and filled database is copied and never written; the patched netlist
+# takes the place of the synthesized one, so that the work folder reads as a flow's.
+$(ECO_SRAM_LIB) $(ECO_SRAM_LEF) &: flow/sram_views.tcl
+	tclsh flow/sram_views.tcl $(ECO_VIEWS)
+
+$(ECO_RESULTS)/5_3_fillcell_base.odb: $(ECO_BASE_RESULTS)/5_3_fillcell.odb
+	mkdir -p $(@D)
+	cp $< $@
+	chmod u+w $@
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RESULTS)/%.sdc: $(ECO_BASE_RESULTS)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	chmod u+w $@
+
+$(ECO_REPORTS)/scan_chains_base.txt: $(ECO_BASE_REPORTS)/scan_chains.txt
+	mkdir -p $(@D)
+	cp $< $@
+	chmod u+w $@
+
+# ECO
+# New cells, rewired registers and swept gates, placed and routed on the copy; the run's log
+# keeps the summary lines that start with ECO.
+$(ECO_RESULTS)/5_3_fillcell.odb $(ECO_SCAN_RECORD) &: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v \
+		$(ECO_REPORTS)/scan_chains_base.txt flow/eco_functional.tcl $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_DATABASE=$< ECO_OUTPUT=$(ECO_RESULTS)/5_3_fillcell.odb ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
+	ECO_REGISTERS="$(ECO_REGISTERS)" \
+	ECO_SCAN_RECORD=$(ECO_REPORTS)/scan_chains_base.txt ECO_SCAN_RECORD_OUT=$(ECO_SCAN_RECORD) \
+	ECO_SLOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIB)" \
+	ECO_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIB)" \
+	ECO_SDC=$(FUNC_SDC) FLOW_TEST_PINS_FREE=1 ECO_REPORTS=$(ECO_REPORTS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=$(CURDIR)/flow \
+	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	laypnr -exit -no_init -threads $(ECO_THREADS) flow/eco_functional.tcl > $(ECO_LOGS)/5_4_eco_functional.log 2>&1 \
+		|| { rm -f $(ECO_RESULTS)/5_3_fillcell.odb; tail -20 $(ECO_LOGS)/5_4_eco_functional.log; exit 1; }
+	grep -E '^ECO ' $(ECO_LOGS)/5_4_eco_functional.log
+
+# FINAL VIEWS
+# The flow's own last stages, called stage by stage so that none of the earlier ones is made
+# again: the DEF and netlist from the final report, the GDS merged with the SRAM's layout, and
+# the ports' pin shapes copied onto the drawing datatype.
+$(ECO_DEF) $(ECO_RESULTS)/6_final.v $(ECO_GDS) &: $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_1_grt.sdc \
+		$(ECO_RESULTS)/1_2_yosys.sdc
+	$(ECO_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+		> $(ECO_LOGS)/6_eco_final.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_final.log; exit 1; }
+
+$(ECO_RESULTS)/6_final_pins.done: $(ECO_GDS) flow/gds_pins.py
+	klayout -b -r flow/gds_pins.py -rd gds=$(ECO_GDS)
+	touch $@
+
+# The patched netlist is synthesized first, unless another one is named.
+eco-flow: $(if $(filter build/eco/synth/roi_reducer.v,$(ECO_NETLIST)),eco-synth)
+	$(MAKE) --no-print-directory $(ECO_DEF) $(ECO_RESULTS)/6_final_pins.done
+
+# CHECKS ON THE ECO LAYOUT
+# The project's checks read the ECO's DEF and stitch record. The four-state reset run reads the
+# patched RTL, since its bench also requires known scan outputs, which the layout's chains end
+# on flops without reset. The DEF is marked old for the inner make, which would otherwise hand
+# it to the flow's own rules.
+eco-checks: $(ECO_DEF) $(ECO_SCAN_RECORD)
+	test -n "$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory -o $(ECO_DEF) scan-shift pass-through FLOW_BUILD=$(ECO_CHECKS)/flow \
+		CHECK_DEF=$(ECO_DEF) SCAN_RECORD=$(ECO_SCAN_RECORD) CHECKS_BUILD=$(ECO_CHECKS)
+	$(MAKE) --no-print-directory xcheck FLOW_BUILD=$(ECO_CHECKS)/flow RTL_FILES="$(ECO_RTL_FILES)" SIM_BUILD=$(ECO_CHECKS)/xcheck
+	python3 tests/fit_enables/check_fit_enables.py $(ECO_DEF)
+
+# The routed ECO netlist against the patched RTL, in functional mode.
+eco-equiv: $(ECO_DEF)
+	test -n "$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory -o $(ECO_DEF) equiv-place FLOW_BUILD=$(ECO_CHECKS)/flow PLACED_DEF=$(ECO_DEF) \
+		RTL_FILES="$(ECO_RTL_FILES)" EQUIV_BUILD=$(ECO_EQUIV)
+
+eco-signoff: $(ECO_DEF) $(ECO_RESULTS)/6_final_pins.done
+	signoff run signoff/roi_reducer_eco.toml --only frozen,equiv,placement,routing --out $(ECO_SIGNOFF)
