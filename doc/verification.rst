@@ -26,6 +26,10 @@ operation sections:
 All arithmetic uses exact integers. Every division of the specification is a floor division (Python ``//`` on
 integers and NumPy ``//`` on ``int64`` arrays), so it rounds toward minus infinity for negative operands too.
 
+The model serves one revision at a time, given as ``RoiReducer(revision)`` with ``base`` (the default) or ``eco``.
+The two revisions differ only in ``counted_pairs``, which in the second revision leaves out every fit pair whose
+live or reference pixel is 0 or 65,535 before ``pair_sums`` adds up the sums.
+
 The model reads the streams as the block does. Frames are found by the live ``tuser``, beats are placed by count
 from the frame's snapshot, and a live ``tuser`` before the frame's last live stitch beat abandons the frame. The
 stitch pass of an abandoned frame gives one output beat for each live stitch beat that was sent. Stream errors are
@@ -36,8 +40,10 @@ workload frame (256 x 256, four tiles) it is 75,692 cycles at the design's 30 la
 
 Where the specification leaves a choice, the model takes the following one:
 
-* For num < 0 or den = 0 the generator refuses the case, so that every case has a defined quotient. The
-  specification reports g = 0 and o = 0 for these fits and for num = 0, which ``fit_extreme`` reaches.
+* For num < 0 or den = 0 the generator refuses the case unless the frame's ``expect`` marks the fit degenerate,
+  so that every other fit has a defined quotient. The specification reports g = 0 and o = 0 for these fits and
+  for num = 0. ``fit_extreme`` reaches num = 0, and ``eco_empty`` reaches den = 0 with no pair and with a single
+  pair. No case reaches num < 0.
 * The offset o never reaches its saturation limits, because g is at most 65,535 and the mean reference pixel at
   most 65,535, which bounds o to -262,137 .. 65,535. The saturation of o_rel is reached.
 * Beats that the block discards are not checked for ``tlast`` or ``tuser``. These are live beats before a frame's
@@ -70,11 +76,13 @@ tiles            positions ``[x, y]`` of each tile's pixel (0, 0), of which a fr
 scene            ``seed``, ``kind`` (``texture``, ``extreme`` or ``ramp``), ``low`` and ``high`` pixel values,
                  ``flat``, ``saturated``, ``balanced`` and ``periodic`` tile lists, ``flat_value``,
                  ``balanced_level``, ``balanced_step`` and ``period``, ``match_motion`` for extreme scenes,
-                 ``gradient`` and ``texture`` for ramp scenes
+                 ``gradient`` and ``texture`` for ramp scenes, ``speckle`` and ``pixels`` for any scene
 noise            amplitude of the uniform noise added to live pixels (default 16)
 seed             seed of the per-frame noise and stray beats
 knobs            ``stall_live``, ``stall_ref``, ``stall_cmp``, ``reset_kind``, ``reset_cycle`` (testbench only)
 frames           list of frames with the keys below
+revisions        revisions whose vectors hold the case, ``base`` and ``eco`` (both by default)
+description      free text, which the generator does not read
 ================ ==========================================================================================
 
 ================ ==========================================================================================
@@ -86,6 +94,7 @@ config           configuration fields changed before the frame
 registers        raw writes before the frame
 brightness       live gain over the full-field frame
 offset           live offset added after the gain
+noise            noise amplitude for this frame
 motion           ``[dx, dy]``, live pixel (x, y) shows scene pixel (x + dx, y + dy)
 tile_motion      per-tile motion inside the tile's 32 x 32 block, keyed by tile number
 stray_live       live beats without ``tuser`` sent before the frame
@@ -93,6 +102,8 @@ stray_ref        reference beats sent before the frame's reference ``tuser``
 errors           single faults: ``stream`` (live, ref), ``pass`` (tile, stitch), ``beat``, ``flag`` (last, user)
 extra_last       ``tlast`` set on ``count`` beats of one stream and pass that end no line
 abandon          ``phase`` (load, search, rescan, solve, stitch), ``beat``, ``at``, ``leftover``
+speckle          fraction of the live tiles' pixels set to 0 or 65,535 at random
+live_pixels      live pixels ``[x, y, value]`` set last, in frame coordinates
 expect           properties that the generated frame must show, checked by the generator
 ================ ==========================================================================================
 
@@ -123,6 +134,12 @@ default), plus a uniform texture of up to ``texture`` (20 by default) either way
 and little noise, a tile's vector stays unique while all its candidates score low SADs, so that a fault in a high
 bit of a score changes the vector.
 
+Speckle and set pixels serve the second revision's fit. A scene's ``speckle`` sets that fraction of the canvas
+pixels to 0 or 65,535 at random, and its ``pixels`` set single full-field pixels ``[x, y, value]`` in frame
+coordinates. The live image takes them through the motion, brightness, offset and noise like any other scene pixel,
+so a full-scale reference pixel can pair with an ordinary live pixel. A frame's ``speckle`` and ``live_pixels`` act
+on the finished live image, after the noise and the dose ratio, and so keep exactly the values given.
+
 The stitch pass's reference stream is built as the DMA builds it. It is the model's output of the last completed
 frame moved by the frame's shift with edge repeat, or the full-field frame itself when no frame has completed since
 the stored values were last set to their full-field values.
@@ -132,10 +149,13 @@ Generator and vector files
 
 The vectors are made from the repository root with::
 
-    python3 model/generate.py --out build/vectors [case ...]
+    python3 model/generate.py [--revision eco] [--out DIR] [case ...]
 
-Without case names it makes every case in ``tests/cases/``. The option ``--frames`` lists each frame's vectors,
-median, g, o, g_rel, o_rel and shift. For each case the generator writes ``build/vectors/<case>/`` with the files
+The revision is ``base`` unless ``--revision eco`` asks for the second one, and the vectors go to ``build/vectors``
+or ``build/eco/vectors`` unless ``--out`` names another folder. ``make eco-vectors`` makes the second revision's
+vectors. Without case names the generator makes every case in ``tests/cases/`` whose ``revisions`` hold the chosen
+revision, and it refuses a named case of the other revision. The option ``--frames`` lists each frame's vectors,
+median, g, o, g_rel, o_rel and shift. For each case the generator writes ``<folder>/<case>/`` with the files
 below. Every file starts with a line that holds the number of entries that follow. All numbers are hex, one entry
 a line, zero-padded to the entry width.
 
@@ -171,19 +191,21 @@ Before it writes a case the generator checks the following, and stops with a mes
 
 * every tile lies inside the region of interest
 * a tile is ambiguous exactly when its scene makes it flat, saturated, balanced or periodic
-* each ``expect`` entry holds (vectors, median, shift, degenerate, g, o and o_rel ranges, clamped g_rel, saturated
-  o_rel)
+* each ``expect`` entry holds (vectors, median, shift, the pair count ``n``, degenerate, g, o and o_rel ranges,
+  clamped g_rel, saturated o_rel)
 * a second, independent pass of the model over the finished streams gives the same outputs and fits as the
   frame-by-frame build
 * every file fits the testbench's arrays of 2^18 entries
 
-Generating all cases takes about 2 seconds and writes 5.5 MB.
+Generating all cases takes about 2 seconds and writes 5.5 MB for the base revision, and about 2.5 seconds and
+7.2 MB for the second revision.
 
 Cases
 ~~~~~
 
 The cycle figures are the estimate for always-ready streams, summed over the frames of the case. An abandoned
-frame counts up to its abandon point.
+frame counts up to its abandon point. The last four cases are of the second revision alone, and the figures of the
+others are the same in both revisions.
 
 ============= ====== ========= ========= ======== ======== ======== ==================================================
 Case          Frames Abandoned Live      Ref      Expected Cycles   Content
@@ -201,6 +223,12 @@ resets        3      0         7,680     9,600    6,144    42,756   fits equal t
 early_sof     7      5         8,370     13,169   5,097    71,774   abandons in every phase between complete frames
 stream_errors 2      0         5,127     6,404    4,096    28,504   12 misplaced ``tlast`` and reference ``tuser``
 ring          2      0         3,072     4,352    2,048    26,456   register limits, error counter at 255
+eco_pair      4      0         10,240    12,800   8,192    57,008   one pixel of a beat at 0 or 65,535, in either
+                                                                    position, at even and odd dx
+eco_reference 3      0         7,680     9,600    6,144    42,756   0 and 65,535 in the reference alone
+eco_empty     7      0         17,920    22,400   14,336   99,764   fits of no pair, one pair and two pairs between
+                                                                    ordinary fits
+eco_mixed     2      0         20,480    25,600   16,384   102,232  four tiles with pixels at 0 and 65,535 at random
 ============= ====== ========= ========= ======== ======== ======== ==================================================
 
 Notes on the cases:
@@ -237,6 +265,25 @@ Notes on the cases:
 * ``ring`` writes every configuration register with its unused bits set, ``TILE_COUNT`` = 0, ``ALPHA`` = 511 and
   ``SEAM_SHIFT`` = 7, and writes to read-only and unused addresses. Frame 0 sets ``tlast`` on 300 beats. Frame 1 flips
   ``TOGGLE`` twice, which is no full-field mark, so its shift is 0.
+* In ``eco_pair`` each frame has one tile at a new motion. Frame 0 has a beat with pixel 0 at 65,535 and pixel 1
+  at 1,000, of which only pixel 1 counts, so N = 1,023. Frame 1 has the mirrored beat at dx = 3. Frame 2 has a 0 in
+  pixel 0 of one beat and in pixel 1 of another, and a beat of 1 and 65,534, which both count (N = 1,022). Frame 3
+  has a beat with both pixels at the extremes and frame 0's pair again in the tile's last beat (N = 1,021). In every
+  frame a rule that judged the two pixels of a beat together, keeping or dropping both, would give another ``FIT``.
+* ``eco_reference`` holds 0 at two full-field pixels and 65,535 at a third, with the live pixels that pair with
+  them at ordinary values, so that only the reference pixel leaves the pair out (N = 1,021). Two pixels at 1 and
+  65,534 count. The frames take dx = 2, 3 and -5.
+* In ``eco_empty`` frame 0 stores an ordinary fit. Frame 1 has a wholly saturated tile, which is ambiguous and adds
+  no pair, frame 3 a live tile of zeros (N = 0) and frame 4 a single pair (den = 0). Each is degenerate and stores
+  no fit, so frame 2 repeats frame 0's fit with g_rel near 1.0. Frame 5 fits exactly two pairs to g = 40,960 (2.5)
+  and o = -120,000, and frame 6 is corrected against that fit.
+* ``eco_mixed`` has 4% of its full-field pixels and 3% more of each live tile at 0 or 65,535, so that pairs are
+  left out for the live pixel, the reference pixel or both, in either pixel of a beat. Frame 0 has four tiles at
+  odd dx in both buffers and a brightness of 0.9 (N = 3,832). Frame 1 has a brightness of 1.05 and tiles at dx = -2,
+  -7 and 6 (N = 3,800).
+* In the second revision ``fit_cases`` is the only other case whose vectors change. The saturated tiles of frames 1
+  and 2 add no pairs, so N is 2,048 of 4,096 and 13,324 of 16,384, and the ``FIT`` and ``OFFSET`` of those frames
+  and the output beats that follow from them differ from the base revision's.
 
 The ``knobs`` of each case are placeholders until the test plan fixes their meaning.
 
@@ -249,6 +296,16 @@ fit with o = -70,000 and its ``OFFSET`` encoding, the degenerate fits, the searc
 the register limits, the ``TOGGLE`` rule, stream error counting and an abandoned frame. They run with
 ``python3 -m pytest model``, which needs the ``pytest`` package. We saw the tests fail once on a wrong expected
 offset and once on a model that truncated toward zero.
+
+For the second revision they check that the base revision still counts every pair and that an unknown revision is
+refused. They check that each pixel of a beat is judged alone (pixel 0 is ``tdata[15:0]``), that a 0 or 65,535 in
+the reference alone leaves the pair out, and that 1 and 65,534 count. A saturated tile gives an empty, degenerate
+fit, and the degenerate rules apply to the smaller sums. A mixed tile fits its ordinary pairs, and the two revisions
+give the same frame where no pixel at 0 or 65,535 enters the fit and different fits where one does. The last test
+builds ``eco_pair`` and checks that every frame's ``FIT`` differs from the one a shared enable for the two pixels of
+a beat would give. All 45 tests pass with ``python3 -m pytest -q -p no:cacheprovider model``. On a copy of the model
+that judged the live pixel alone two of the second revision's tests failed, and on one that judged the two pixels of
+a beat together six failed.
 
 Testbench
 ---------
@@ -430,3 +487,61 @@ The seven survivors change nothing that a port can show, as far as we can tell f
 * A buffer that takes a loaded tile without being free, which the loader never allows, and two flip-flops without a
   reset. A frame start clears the median flag before it is used, and the rescan's last flag is cleared by the clock
   edges that the open clock gates give during a core reset.
+
+Second revision
+---------------
+
+The second revision (interface specification, Second revision) is verified with the model, generator and testbench
+of the base revision, each told which revision it serves. ``eco/eco.mk`` copies ``rtl/`` and ``tb/`` to
+``build/eco/src`` and applies ``eco/rtl.patch`` and ``eco/tests.patch`` to the copy without fuzz, so a patch whose
+context has moved stops the build. The sign-off configuration ``signoff/roi_reducer_eco.toml`` with
+``eco/design.json`` takes the RTL and the bench from that copy, and every one of its runs reads
+``build/eco/vectors``. The base configuration is unchanged.
+
+The bench patch adds the run ``fit_eco``. It plays ``fit_extreme`` and then ``eco_pair``, ``eco_reference``,
+``eco_empty`` and ``eco_mixed``, with both resets at their minimum length before each of the four. A bench takes at
+most twelve runs, so ``fit_eco`` takes the place of ``fit`` in the second revision's list. It still plays
+``fit_extreme``, whose vectors are the same in both revisions. The other eleven runs are those of the test plan. Of
+their cases only ``fit_cases`` has fit pairs with a pixel at 0 or 65,535, so ``fit_eco`` and ``tiles`` are the runs
+that reach the new rule.
+
+The bench and the equivalence check both tell the revisions apart. ``make eco-bench-differs`` runs the base bench's
+``tiles`` run with the base vectors on the RTL of each revision. It must pass on the base RTL and fail on the second
+revision's, where frame 1 of ``fit_cases`` reads ``FIT`` 0x4000 and ``OFFSET`` 0x12c after its solve and the base
+model expects 0x3f98 and 0x1a7. Given the base RTL in place of the second revision's, the check fails
+(``make eco-bench-differs-bad``). ``make eco-equiv-synth`` compares the second revision's synthesized netlist with
+the patched RTL. ``make eco-equiv-base-fails`` compares the base revision's netlist with the patched RTL, and passes
+only when no proof is found and the two accumulate enables are named as the points that differ.
+
+====================================== ==========================================================================
+Check                                  Result
+====================================== ==========================================================================
+base bench                             12 runs pass, ``workload`` gives frame_cycles 75,892
+second revision bench                  12 runs pass in 36.8 s of simulation, with the same frame_cycles
+coverage, second revision              99.0% of lines and 98.5% of branches, with every line and branch of
+                                       ``gain_fitter.sv`` covered
+mutants, second revision               the same counts as the base revision (`Mutants`_) and the same seven
+                                       survivors, numbers 7, 17, 26, 30, 90, 100 and 108
+model tests                            45 pass
+base ``tiles`` run on both RTLs        passes on the base RTL, fails on the second revision's at frame 1
+equivalence, second revision netlist   proved equal to the patched RTL
+equivalence, base netlist              against the patched RTL no proof (no answer, exit 2), with ``fit_enable_0``
+                                       and ``fit_enable_1`` named as the points that differ
+====================================== ==========================================================================
+
+The bench rows come from ``signoff run signoff/roi_reducer.toml --only lock,design,bench`` and
+``signoff run signoff/roi_reducer_eco.toml --only lock,design,bench`` (``make eco-bench``), and the coverage and
+mutant rows from ``signoff run signoff/roi_reducer_eco.toml --only coverage,mutants``. The model tests ran with the
+command of `Model tests`_, and the last three rows come from the make targets above.
+
+The mutant check drew no mutant in the logic that the second revision adds, the pixel tests and the inputs of the
+two accumulate enables, so it says nothing about that logic. The cases cover it instead. We computed from the model,
+for every frame of the four cases, the ``FIT`` that four plausible wrong rules would give. These are one enable for
+both pixels of a beat, the enables of the two pixels swapped, the live pixel judged alone and the reference pixel
+judged alone. The shared and swapped enables give another ``FIT`` in every frame of ``eco_pair``, the live pixel
+alone in every frame of ``eco_reference`` and the reference pixel alone in every frame of ``eco_pair``. Frame 1 of
+``eco_mixed`` catches all four.
+
+No run combines pixels at 0 or 65,535 with stalls, abandons or resets inside a frame, since the cases of those runs
+have none. These results come from the RTL and the synthesized netlist, and gate-level simulation of the second
+revision is not among them.
