@@ -96,38 +96,38 @@ $(FLOW_RESULTS)/6_final_pins.done: $(FINAL_GDS) flow/gds_pins.py
 # flow's database and DEF stay as 5_3_fillcell_pre_eco.odb and 6_final_pre_eco.def, the result
 # takes the place of 5_3_fillcell.odb and the final views are made again from it. A later
 # sign-off run of the result leaves the round as it is.
-ECO_SIGNOFF ?= build/signoff/roi_reducer
+SLEW_ECO_SIGNOFF ?= build/signoff/roi_reducer
 ECO_SLEW_TARGET ?= 0.95
-ECO_INPUT = $(FLOW_RESULTS)/5_3_fillcell_pre_eco.odb
-ECO_INPUT_DEF = $(FLOW_RESULTS)/6_final_pre_eco.def
-ECO_DONE = $(FLOW_RESULTS)/5_3_fillcell_eco.done
-ECO_SPEF = $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef
-ECO_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+SLEW_ECO_INPUT = $(FLOW_RESULTS)/5_3_fillcell_pre_eco.odb
+SLEW_ECO_INPUT_DEF = $(FLOW_RESULTS)/6_final_pre_eco.def
+SLEW_ECO_DONE = $(FLOW_RESULTS)/5_3_fillcell_eco.done
+SLEW_ECO_SPEF = $(SLEW_ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef $(SLEW_ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef
+SLEW_ECO_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
-flow-eco: $(ECO_DONE)
+flow-eco: $(SLEW_ECO_DONE)
 	$(MAKE) --no-print-directory flow-final
 
 # An earlier round has replaced the fill stage's database, so the flow makes it and its DEF again.
-$(ECO_INPUT) $(ECO_INPUT_DEF) &: $(FLOW_RESULTS)/5_2_route.odb
-	if [ -e $(ECO_DONE) ]; then rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_DONE); fi
+$(SLEW_ECO_INPUT) $(SLEW_ECO_INPUT_DEF) &: $(FLOW_RESULTS)/5_2_route.odb
+	if [ -e $(SLEW_ECO_DONE) ]; then rm -f $(FLOW_RESULTS)/5_3_fillcell.odb $(SLEW_ECO_DONE); fi
 	$(ORFS) $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(ORFS) $(FLOW_RESULTS)/6_final.def
-	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_INPUT)
-	cp $(FLOW_RESULTS)/6_final.def $(ECO_INPUT_DEF)
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(SLEW_ECO_INPUT)
+	cp $(FLOW_RESULTS)/6_final.def $(SLEW_ECO_INPUT_DEF)
 
-$(ECO_DONE): $(ECO_INPUT) $(ECO_INPUT_DEF) flow/eco_slew.tcl flow/route_setup.tcl $(SRAM_LIB) | $(ECO_SPEF)
+$(SLEW_ECO_DONE): $(SLEW_ECO_INPUT) $(SLEW_ECO_INPUT_DEF) flow/eco_slew.tcl flow/route_setup.tcl $(SRAM_LIB) | $(SLEW_ECO_SPEF)
 	python3 -c 'import hashlib, json, sys; \
 		inputs = json.load(open(sys.argv[1]))["inputs"]; \
 		layout = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
 		sys.exit(0 if layout in [digest for name, digest in inputs.items() if name.endswith(".def")] \
 			else sys.argv[1] + " judged another layout than " + sys.argv[2])' \
-		$(ECO_SIGNOFF)/report.json $(ECO_INPUT_DEF)
+		$(SLEW_ECO_SIGNOFF)/report.json $(SLEW_ECO_INPUT_DEF)
 	mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
-	ECO_DATABASE=$(ECO_INPUT) ECO_OUTPUT=$(FLOW_RESULTS)/5_3_fillcell.odb \
+	ECO_DATABASE=$(SLEW_ECO_INPUT) ECO_OUTPUT=$(FLOW_RESULTS)/5_3_fillcell.odb \
 	ECO_SLOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
 	ECO_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
-	ECO_SLOW_SPEF=$(word 1,$(ECO_SPEF)) ECO_FAST_SPEF=$(word 2,$(ECO_SPEF)) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
-	ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CUT_OHMS="mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38" \
+	ECO_SLOW_SPEF=$(word 1,$(SLEW_ECO_SPEF)) ECO_FAST_SPEF=$(word 2,$(SLEW_ECO_SPEF)) ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	ECO_RCX_RULES=$(SLEW_ECO_RCX_RULES) ECO_CUT_OHMS="mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38" \
 	ECO_SDC=$(FUNC_SDC) FLOW_TEST_PINS_FREE=1 ECO_REPORTS=$(FLOW_REPORTS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=$(CURDIR)/flow \
 	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
