@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff fit-enables fit-enables-bad clean
+.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all pictures fit-enables fit-enables-bad clean
 
 # MODEL AND VECTORS
 model-test:
@@ -40,12 +40,34 @@ fit-enables-bad: $(PLACED_DEF)
 	! python3 tests/fit_enables/check_fit_enables.py build/checks/merged_enable.def
 
 # SIGN-OFF
-# The whole level from a clean checkout to GDS, the sign-off command and the project's checks on
-# the routed layout. It runs outside CI.
-signoff: vectors flow-final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks xcheck CHECK_DEF=$(FLOW_RESULTS)/6_final.def
+# Both revisions from a clean checkout, outside CI. The base goes to GDS, and a first sign-off run
+# extracts it for the slew ECO, whose verdict is not used: the ECO repairs what is over the limit
+# on the routed database, and the whole run then judges the result and renews the base's row in
+# runs/signoff.csv. The functional ECO works on that database, and the second revision is judged
+# the same way. The project's checks run on both routed layouts, and the hand-off views of both
+# are built and read back.
+signoff: signoff-base signoff-eco handoff-all pictures
+
+signoff-base: vectors flow-final
+	-signoff run $(SIGNOFF_CONFIG) --only electrical
+	$(MAKE) --no-print-directory flow-eco
+	signoff run $(SIGNOFF_CONFIG) --record
+	$(MAKE) --no-print-directory checks xcheck CHECK_DEF=$(FLOW_RESULTS)/6_final.def
 	python3 tests/fit_enables/check_fit_enables.py $(FLOW_RESULTS)/6_final.def
+
+signoff-eco: eco-vectors eco-flow eco-checks eco-equiv
+	signoff run signoff/roi_reducer_eco.toml --record
+
+handoff-all:
+	$(MAKE) --no-print-directory handoff-base handoff-eco handoff-check-base handoff-check-eco handoff-check-bad doc-tables
+
+# PICTURES
+# The layout picture of the README is this target's layout.png of the base revision's routed DEF.
+PICTURE_DIR = build/pictures
+pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
+	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_DIR=$(abspath $(PICTURE_DIR)) SRAM_LEF=$(SRAM_LEF) \
+		openroad -exit -no_init -no_splash flow/pictures.tcl > $(PICTURE_DIR)/log.txt 2>&1 || { tail -5 $(PICTURE_DIR)/log.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
 ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad

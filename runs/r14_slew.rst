@@ -94,7 +94,7 @@ The slew ECO takes what is left.
 Slew ECO
 --------
 
-``make flow-eco`` runs ``flow/eco_slew.tcl`` on the filled database after a sign-off run (``ECO_SIGNOFF``,
+``make flow-eco`` runs ``flow/eco_slew.tcl`` on the filled database after a sign-off run (``SLEW_ECO_SIGNOFF``,
 default ``build/signoff/roi_reducer``). It first checks that sign-off's ``report.json`` names the digest of the
 flow's final DEF of that database, and stops otherwise. It reads sign-off's SPEF of both corners by
 ``read_spef -corner``, takes every net with a pin over 0.95 ns, gives its driver the next sizes of its family
