@@ -3,6 +3,7 @@ ECO_BUILD ?= build/eco/flow
 ECO_THREADS ?= 4
 ECO_NETLIST ?= build/eco/synth/roi_reducer.v
 ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1
+ECO_SETUP_MARGIN = 0.6
 ECO_WORK = $(abspath $(ECO_BUILD))
 ECO_RESULTS = $(ECO_WORK)/results/sky130hd/roi_reducer/base
 ECO_LOGS = $(ECO_WORK)/logs/sky130hd/roi_reducer/base
@@ -61,7 +62,7 @@ $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_SCAN_RECORD) &: $(ECO_RESULTS)/5_3_fillcel
 		$(ECO_REPORTS)/scan_chains_base.txt flow/eco_functional.tcl $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_DATABASE=$< ECO_OUTPUT=$(ECO_RESULTS)/5_3_fillcell.odb ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
-	ECO_REGISTERS="$(ECO_REGISTERS)" \
+	ECO_REGISTERS="$(ECO_REGISTERS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SCAN_RECORD=$(ECO_REPORTS)/scan_chains_base.txt ECO_SCAN_RECORD_OUT=$(ECO_SCAN_RECORD) \
 	ECO_SLOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIB)" \
 	ECO_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIB)" \
