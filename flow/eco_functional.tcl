@@ -747,6 +747,13 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 40
+
+# The new gates sit behind the base's buffer-select tree, which leaves them less than 3 ns at
+# ss. Sign-off's extraction of the routed result read their paths 0.4 ns slower than this
+# placement estimate, so they are sized and buffered with that much margin. The repair only
+# sizes and buffers, because its other moves rebuild logic and touch the clock tree.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence {size buffer} \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
