@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all pictures fit-enables fit-enables-bad clean
+.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad clean
 
 # MODEL AND VECTORS
 model-test:
@@ -60,6 +60,15 @@ signoff-eco: eco-vectors eco-flow eco-checks eco-equiv
 
 handoff-all:
 	$(MAKE) --no-print-directory handoff-base handoff-eco handoff-check-base handoff-check-eco handoff-check-bad doc-tables
+	$(MAKE) --no-print-directory signoff-tables
+
+# Slack by mode and corner and IR drop by net of each revision, from its sign-off report, for the
+# integration notes. BASE_RUN and ECO_RUN name the runs in runs/ that the reports belong to.
+BASE_RUN ?= R15
+ECO_RUN ?= R16
+signoff-tables:
+	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer/report.json doc/tables/base_signoff.rst --run $(BASE_RUN)
+	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer_eco/report.json doc/tables/eco_signoff.rst --run $(ECO_RUN)
 
 # PICTURES
 # The layout picture of the README is this target's layout.png of the base revision's routed DEF.
