@@ -106,28 +106,37 @@ scan chains 0 to 3         ``scan_in[3:0]``, ``scan_out[3:0]``            south 
 scan chains 4 to 7         ``scan_in[7:4]``, ``scan_out[7:4]``            south x 1,471.4 to 1,541.4 free
 ========================== ============================================== ===== ==================== ============================
 
-These spans are the floorplan's. The positions of the placed pins will be taken from the placed run in runs/ and
-replace the spans here.
+The order of the placed pins on each edge, with the layer and the centre of each pin, follows for both revisions.
+The tables are generated from each revision's routed DEF by ``doc/tables/integration_tables.py`` (``make
+doc-tables``). The functional ECO keeps every pin, and sign-off's frozen check of the second revision confirms that
+pins and pin order are those of the base.
+
+Base revision (run R15)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/base_pins.rst
+
+Second revision (run R16)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/eco_pins.rst
 
 SRAM placement
 --------------
 
-The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall. The table gives their lower-left corners
-as placed in R09, read from the routed DEF. The floorplan script fixes them on the plan's
-columns.
+The macros are rotated by 90 degrees, 416.54 um wide and 683.1 um tall. The floorplan script fixes them on the
+plan's columns, and the functional ECO leaves them in place. The tables give each macro's origin and orientation
+as read from the routed DEF of each revision.
 
-================================= ====== =================== ===== ====== =========== ==================
-Instance                          Buffer Role                Row   Column Orientation Lower left, um
-================================= ====== =================== ===== ====== =========== ==================
-``u_buffer_0/u_tile/u_macro``     0      live tile           south c0     MYR90       (82.76, 2.72)
-``u_buffer_0/u_window_0/u_macro`` 0      window, r mod 3 = 0 south c1     R270        (579.30, 2.72)
-``u_buffer_0/u_window_1/u_macro`` 0      window, r mod 3 = 1 north c0     R90         (82.76, 981.45)
-``u_buffer_0/u_window_2/u_macro`` 0      window, r mod 3 = 2 north c1     MXR90       (579.30, 981.45)
-``u_buffer_1/u_tile/u_macro``     1      live tile           south c2     MYR90       (1,049.84, 2.72)
-``u_buffer_1/u_window_0/u_macro`` 1      window, r mod 3 = 0 south c3     R270        (1,546.38, 2.72)
-``u_buffer_1/u_window_1/u_macro`` 1      window, r mod 3 = 1 north c2     R90         (1,049.84, 981.45)
-``u_buffer_1/u_window_2/u_macro`` 1      window, r mod 3 = 2 north c3     MXR90       (1,546.38, 981.45)
-================================= ====== =================== ===== ====== =========== ==================
+Base revision (run R15)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/base_srams.rst
+
+Second revision (run R16)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/eco_srams.rst
 
 Every macro uses port 0 only. Port 1 is tied off inside the block (``csb1`` high, ``clk1`` and ``addr1`` low), and
 its ``dout1`` pins are left open.
@@ -197,22 +206,61 @@ carries chain data. The bus enters on the south edge under the east margin and l
 The first stage stands within 200 um of ``pt_in`` and the second within 200 um of ``pt_out``, so the chip's
 neighbours see one register close to each edge and a fixed latency.
 
+Timing and IR drop
+------------------
+
+The figures below are sign-off's, on extracted parasitics of each routed revision with 5% OCV, from the whole
+sign-off runs of ``make signoff`` (runs R15 and R16). They are generated from each run's report by
+``doc/tables/signoff_tables.py``. Paths through the SRAMs rest on the kit's typical-only view with a 10% derate and
+are estimates. The IR drop is the block's share with the chip's met5 straps fed at their two ends (Met5 straps
+above), with each SRAM at 5 mW on top of its Liberty power.
+
+Base revision (run R15)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/base_signoff.rst
+
+Second revision (run R16)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: tables/eco_signoff.rst
+
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the repository, for the base revision and for the ECO
-revision. The views are written under build/ and are never committed.
+``make signoff`` builds the views of both revisions under ``build/handoff/base`` and ``build/handoff/eco`` and
+reads each back (``make handoff-base handoff-eco handoff-check-base handoff-check-eco``). They are never committed.
 
-======= =====================================================================================
-View    Contents
-======= =====================================================================================
-GDS     the routed block merged with the kit's cells and SRAM macros
-LEF     abstract with the outline, the pins, met1 to met4 obstructed and the met5 supply pins
-Liberty the block's timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-netlist Verilog of the routed block with its scan chains
-SPEF    parasitics extracted at the slow, typical and fast corners
-SDC     constraints of the functional and shift modes
-======= =====================================================================================
+=========== =========================================================================================
+View        Contents
+=========== =========================================================================================
+GDS         the routed block merged with the SRAM macros' layout, pins on the drawing datatype too
+LEF         abstract with the outline and the pins; met1 to met4 obstructed over the whole outline,
+            met5 only in the supply pins
+Liberty     timing model in functional mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
+            written in a session of its own
+netlist     Verilog of the routed block with its scan chains
+SPEF        sign-off's extraction of the routed block at each of the three corners
+SDC         constraints of the functional and shift modes as written on the routed layout
+database    routed DEF and the layout tool's database
+=========== =========================================================================================
 
-The pin positions, the SRAM placement and the timing and IR figures that go with these views are those of the
-signed-off run, recorded in runs/.
+The timing models carry the block's own derates, 5% OCV and 10% on the SRAM paths, so the chip must not derate the
+block again. The model writer leaves out the exceptions that name ``-through`` or ``-to`` points (the bounded
+crossings and the removed hold checks of the synchronizers), so the models can be tighter than sign-off. The models
+are written without a driving cell on the inputs: the ring inputs' hold requirement then depends on the chip's own
+driver (the ff model reads -5 ps on ``ring_in_data[11]`` with an ideal input edge, sign-off +0.099 ns with the
+``buf_4`` driver of the limits).
+
+The second revision differs from the base only inside the outline. Its LEF, pins, supply pins and SRAM placement
+are the base's, and its timing models differ only on paths through the fitter's accumulate enables, which reach no
+port.
+
+Known limits of the block
+-------------------------
+
+* Sign-off does not judge current density. In R09's IR run the via4 cut that joins the east margin's VSS met4 strap
+  (x 2,011.12 um) to the VSS met5 strap at y 833.63 um carried 2.62 mA, over the technology LEF's 2.49 mA for one
+  cut, and its twin in the west margin 2.37 mA. A crossing of a 1.6 um met4 strap with a 1.6 um met5 strap has room
+  for one cut only.
+* The ``ID`` register reads the same value in both revisions, so software cannot tell them apart.

@@ -681,7 +681,22 @@ Measured figures
 
 Measured figures are in runs/, each under the name of the run that made it. R01 gives the cells by unit for each
 lane count and R02 the first placement. R03 compares placements by unit region, with the global-routing overflow of
-each, and R04 gives the clock trees and the timing behind them in both modes at both corners, +1.166 ns of worst
-setup slack and +0.082 ns of worst hold slack on placement parasitics. R05 is the global route that overflowed.
-Detailed routing, extraction, power and IR drop have not been run. Where the measured figures differ from the
+each, and R04 gives the clock trees and the timing behind them in both modes at both corners on placement
+parasitics. R05 to R08 are the global routes of the first floorplan that overflowed, and R09 the first routed
+layout with a whole sign-off run.
+
+The release runs R15 (base) and R16 (second revision) come from ``make signoff`` on a clean checkout. They route with
+no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics of the base:
+
+* setup slack +1.577 ns in functional mode at ss_100C_1v60 and hold slack +0.073 ns at worst (shift mode,
+  ff_n40C_1v95)
+* 47,753 standard cells of 500,136 um2, 82.4 mW in the workload and a static IR drop of 1.40% on VDD and 1.30% on
+  VSS with the chip's straps fed at their two ends
+* no pin over the slew limit after the slew ECO (R14), which repaired one
+
+The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
+datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, and the three attempts R10 to
+R12), so the die is 2,065.68 x 1,667.36 um with a 295.63 um central channel, 1.24:1, and the cells start at 38.5% of
+the core outside the macros. The clock tree is the tree builder's own, because a trunk drawn from the floorplan cost
+more clock power and hold buffers than it saved in latency (R13). Where the measured figures differ from the
 estimates in this plan, the measured figures stand.

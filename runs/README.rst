@@ -15,6 +15,13 @@ R05   global route (5_1), stopped        not timed    n/a        n/a        62,0
 R06   global route, eleven floorplans    not timed    n/a        n/a        6,085 best n/a    n/a        n/a
 R08   global route, compare chain        +1.635       0          n/a        40,039     n/a    38,672     n/a
 R09   routed, whole sign-off run         +1.466       0          +0.065     1 edge     0      47,576     501,870
+R10   global route, 44% outline, feeds   not read     n/a        n/a        18,723     n/a    n/a        n/a
+R11   global route, 44%, wide channel B  not read     n/a        n/a        18,725     n/a    n/a        n/a
+R12   global route, 44%, RTL wire cuts   +1.280       0          n/a        10,693     n/a    39,259     n/a
+R13   clock tree (4_1), clk trunk        +1.398       0          +0.049     0 edges    n/a    n/a        n/a
+R14   routed, slew ECO                   +1.577       0          +0.073     n/a        0      n/a        500,120
+R15   release, base, whole sign-off      +1.577       0          +0.073     3 edges    0      47,753     500,136
+R16   release, functional ECO, sign-off  +0.254       0          +0.073     n/a        0      47,851     500,651
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -26,3 +33,12 @@ R07 (runs/r07_checks_on_placement.rst) holds no layout figures: it records the s
 crossing checks on the placed netlist, which all passed.
 R08's setup figure is the flow's estimate after the clock tree and its cells the synthesized count. R09's figures
 are sign-off's, on extracted parasitics; its overflow is the one gcell edge that global routing left short.
+
+R10 to R12 are the three attempts at the requirement's outline (die 2,065.68 x 1,591.20 um): their overflow is the
+tracks that global routing lacked, and R12's setup and cells are the flow's estimate after the clock tree and the
+synthesized count of the changed RTL, which was not adopted. R13 compares a clock trunk with the tree builder's own
+tree on R09's placement (placement parasitics; its row gives the trunk, which was not kept). R14's row is the flow
+change and slew ECO on the layout of commit 90c2a7d's flow, with sign-off's slack and the cell area before the ECO.
+R15 and R16 are the two revisions of release 1.0 from ``make signoff`` on a clean checkout of commit ca19726, with
+sign-off's figures; R15's overflow is the three gcell edges that global routing left short, and R16 was not routed
+globally, since the functional ECO routes incrementally on R15's database.
