@@ -543,5 +543,5 @@ alone in every frame of ``eco_reference`` and the reference pixel alone in every
 ``eco_mixed`` catches all four.
 
 No run combines pixels at 0 or 65,535 with stalls, abandons or resets inside a frame, since the cases of those runs
-have none. These results come from the RTL and the synthesized netlist, and gate-level simulation of the second
-revision is not among them.
+have none. The results above come from the RTL and the synthesized netlist. Sign-off's gate-level simulation of
+the second revision's routed netlist, all twelve runs, passed in the release run R16.
