@@ -696,7 +696,8 @@ no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics o
 
 The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
 datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, and the three attempts R10 to
-R12), so the die is 2,065.68 x 1,667.36 um with a 295.63 um central channel, 1.24:1, and the cells start at 38.5% of
+R12). A die of the outline's area at this height, 1,978.74 um wide, lacked tracks in the mouths and margins
+instead (R17). So the die is 2,065.68 x 1,667.36 um with a 295.63 um central channel, 1.24:1, and the cells start at 38.5% of
 the core outside the macros. The clock tree is the tree builder's own, because a trunk drawn from the floorplan cost
 more clock power and hold buffers than it saved in latency (R13). Where the measured figures differ from the
 estimates in this plan, the measured figures stand.

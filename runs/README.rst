@@ -22,6 +22,7 @@ R13   clock tree (4_1), clk trunk        +1.398       0          +0.049     0 ed
 R14   routed, slew ECO                   +1.577       0          +0.073     n/a        0      n/a        500,120
 R15   release, base, whole sign-off      +1.577       0          +0.073     3 edges    0      47,753     500,136
 R16   release, functional ECO, sign-off  +0.254       0          +0.073     n/a        0      47,851     500,651
+R17   global route, 44%, narrower die    not read     n/a        n/a        18,413     n/a    n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -42,3 +43,5 @@ change and slew ECO on the layout of commit 90c2a7d's flow, with sign-off's slac
 R15 and R16 are the two revisions of release 1.0 from ``make signoff`` on a clean checkout of commit ca19726, with
 sign-off's figures; R15's overflow is the three gcell edges that global routing left short, and R16 was not routed
 globally, since the functional ECO routes incrementally on R15's database.
+R17 is a fourth attempt at the outline's area, at R09's height with a die 1,978.74 um wide; its overflow is the
+tracks that global routing lacked.
