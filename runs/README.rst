@@ -23,6 +23,7 @@ R14   routed, slew ECO                   +1.577       0          +0.073     n/a 
 R15   release, base, whole sign-off      +1.577       0          +0.073     3 edges    0      47,753     500,136
 R16   release, functional ECO, sign-off  +0.254       0          +0.073     n/a        0      47,851     500,651
 R17   global route, 44%, narrower die    not read     n/a        n/a        18,413     n/a    n/a        n/a
+R18   global route, R15's mouth overflow not read     n/a        n/a        3 edges    n/a    n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -45,3 +46,5 @@ sign-off's figures; R15's overflow is the three gcell edges that global routing 
 globally, since the functional ECO routes incrementally on R15's database.
 R17 is a fourth attempt at the outline's area, at R09's height with a die 1,978.74 um wide; its overflow is the
 tracks that global routing lacked.
+R18 repeats R15's global route with three changes; its overflow is the gcell edges short of free tracks without
+them.
