@@ -43,3 +43,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# VIA4 BESIDE THE FEED POINTS
+# The second via4 cuts in the margins go in here, once global routing is done. Placed with the
+# grid, their pads moved the routability-driven placement and left 15 gcell edges short of
+# tracks instead of 3 (run R19).
+source $::env(FLOW_SCRIPTS)/pdn_cuts.tcl

@@ -1,0 +1,76 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# MARGINS
+set core [$block getCoreArea]
+set west_margin_end [$core xMax]
+set east_margin_start [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set west_margin_end [expr {min($west_margin_end, [$box xMin])}]
+        set east_margin_start [expr {max($east_margin_start, [$box xMax])}]
+    }
+}
+
+# TWO CUTS BESIDE THE FEED POINTS
+# The margins' met4 straps meet the chip's met5 straps next to the strap ends where the chip
+# feeds them, so their via4 take the central channel's current. One cut carried 2.63 mA there
+# (R15), over the technology LEF's 2.49 mA a cut. Each crossing in the margins gets two cuts
+# side by side instead. Their met4 pad of 2.78 um stays below the 3 um at which met4's wide
+# spacing applies, and the met5 pad stays inside the 1.6 um strap.
+set via [odb::dbVia_create $block via4_margin_1x2]
+set params [$via getViaParams]
+$params setBottomLayer [$tech findLayer met4]
+$params setCutLayer [$tech findLayer via4]
+$params setTopLayer [$tech findLayer met5]
+$params setXCutSize 800
+$params setYCutSize 800
+$params setXCutSpacing 800
+$params setYCutSpacing 800
+$params setXBottomEnclosure 190
+$params setYBottomEnclosure 190
+$params setXTopEnclosure 310
+$params setYTopEnclosure 310
+$params setNumCutRows 1
+$params setNumCutCols 2
+$via setViaParams $params
+$via setViaGenerateRule [$tech findViaGenerateRule M4M5_PR]
+
+proc cut_count {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+        return 0
+    }
+    set cuts 0
+    foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getName] eq "via4"} {
+            incr cuts
+        }
+    }
+    return $cuts
+}
+
+set replaced 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [cut_count $box] != 1} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x > $west_margin_end && $x < $east_margin_start} {
+                continue
+            }
+            set shape [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $via $x $y $shape
+            incr replaced
+        }
+    }
+}
+if {$replaced == 0} {
+    utl::error FLW 935 "No single-cut via4 found in the margins."
+}
+utl::info FLW 934 "Gave $replaced met4 to met5 crossings in the margins two via4 cuts."
