@@ -62,13 +62,19 @@ handoff-all:
 	$(MAKE) --no-print-directory handoff-base handoff-eco handoff-check-base handoff-check-eco handoff-check-bad doc-tables
 	$(MAKE) --no-print-directory signoff-tables
 
-# Slack by mode and corner and IR drop by net of each revision, from its sign-off report, for the
-# integration notes. BASE_RUN and ECO_RUN name the runs in runs/ that the reports belong to.
-BASE_RUN ?= R15
-ECO_RUN ?= R16
+# Slack by mode and corner, IR drop by net, the met5 strap currents and the highest via4 current
+# of each revision, from its sign-off report and IR results, for the integration notes. BASE_RUN
+# and ECO_RUN name the runs in runs/ that they belong to.
+BASE_RUN ?= R20
+ECO_RUN ?= R21
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 signoff-tables:
 	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer/report.json doc/tables/base_signoff.rst --run $(BASE_RUN)
 	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer_eco/report.json doc/tables/eco_signoff.rst --run $(ECO_RUN)
+	python3 doc/tables/power_tables.py build/signoff/roi_reducer/report.json build/signoff/roi_reducer/ir $(HANDOFF_RESULTS_base)/6_final.def $(TECH_LEF) \
+		doc/tables/base_power.rst --run $(BASE_RUN)
+	python3 doc/tables/power_tables.py build/signoff/roi_reducer_eco/report.json build/signoff/roi_reducer_eco/ir $(HANDOFF_RESULTS_eco)/6_final.def $(TECH_LEF) \
+		doc/tables/eco_power.rst --run $(ECO_RUN)
 
 # PICTURES
 # The layout picture of the README is this target's layout.png of the base revision's routed DEF.
