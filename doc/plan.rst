@@ -498,6 +498,9 @@ Signals use met1 to met4. The grid has:
   via stacks closed met2 and met3 tracks at every rail (R06)
 * met5 straps on the chip's pattern, which the block draws 1.6 um wide as its supply pins
 * via4 along the whole length of one VDD rail and one VSS rail of every macro, where the met5 straps lie on them
+* two via4 cuts at each crossing of a margin's met4 strap with a met5 strap, next to the points where the chip feeds
+  the met5 straps, and one cut at every other crossing. With one cut, the east margin's crossing with the VSS strap
+  across the central channel carried 2.62 mA against the technology LEF's 2.49 mA a cut (R19)
 
 The stock platform grid puts met5 straps every 27.2 um with VSS midway between VDD straps. A VDD strap on a macro's
 VDD rail then puts the VSS rail 675.24 - 13.6 - 24 x 27.2 = 8.84 um from the nearest VSS strap, far beyond the 0.37
@@ -685,19 +688,20 @@ each, and R04 gives the clock trees and the timing behind them in both modes at 
 parasitics. R05 to R08 are the global routes of the first floorplan that overflowed, and R09 the first routed
 layout with a whole sign-off run.
 
-The release runs R15 (base) and R16 (second revision) come from ``make signoff`` on a clean checkout. They route with
+The release runs R20 (base) and R21 (second revision) come from ``make signoff`` on a clean checkout. They route with
 no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics of the base:
 
-* setup slack +1.577 ns in functional mode at ss_100C_1v60 and hold slack +0.073 ns at worst (shift mode,
+* setup slack +1.572 ns in functional mode at ss_100C_1v60 and hold slack +0.074 ns at worst (shift mode,
   ff_n40C_1v95)
-* 47,753 standard cells of 500,136 um2, 82.4 mW in the workload and a static IR drop of 1.40% on VDD and 1.30% on
+* 47,759 standard cells of 500,125 um2, 82.4 mW in the workload and a static IR drop of 1.40% on VDD and 1.29% on
   VSS with the chip's straps fed at their two ends
 * no pin over the slew limit after the slew ECO (R14), which repaired one
+* at most 1.98 mA in a via4 cut, against the technology LEF's 2.49 mA, with two cuts at the margins' crossings (R19)
 
 The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
 datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, and the three attempts R10 to
 R12). A die of the outline's area at this height, 1,978.74 um wide, lacked tracks in the mouths and margins
-instead (R17). So the die is 2,065.68 x 1,667.36 um with a 295.63 um central channel, 1.24:1, and the cells start at 38.5% of
-the core outside the macros. The clock tree is the tree builder's own, because a trunk drawn from the floorplan cost
+instead (R17). So the die is 2,065.68 x 1,667.36 um with a 295.63 um central channel, 1.24:1, and the cells start
+at 38.5% of the core outside the macros. The clock tree is the tree builder's own, because a trunk drawn from the floorplan cost
 more clock power and hold buffers than it saved in latency (R13). Where the measured figures differ from the
 estimates in this plan, the measured figures stand.

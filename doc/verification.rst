@@ -544,4 +544,4 @@ alone in every frame of ``eco_reference`` and the reference pixel alone in every
 
 No run combines pixels at 0 or 65,535 with stalls, abandons or resets inside a frame, since the cases of those runs
 have none. The results above come from the RTL and the synthesized netlist. Sign-off's gate-level simulation of
-the second revision's routed netlist, all twelve runs, passed in the release run R16.
+the second revision's routed netlist, all twelve runs, passed in the release run R21 (and before it in R16).

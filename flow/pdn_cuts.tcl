@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 
 # TWO CUTS BESIDE THE FEED POINTS
 # The margins' met4 straps meet the chip's met5 straps next to the strap ends where the chip
-# feeds them, so their via4 take the central channel's current. One cut carried 2.63 mA there
+# feeds them, so their via4 take the central channel's current. One cut carried 2.62 mA there
 # (R15), over the technology LEF's 2.49 mA a cut. Each crossing in the margins gets two cuts
 # side by side instead. Their met4 pad of 2.78 um stays below the 3 um at which met4's wide
 # spacing applies, and the met5 pad stays inside the 1.6 um strap.

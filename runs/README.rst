@@ -24,6 +24,9 @@ R15   release, base, whole sign-off      +1.577       0          +0.073     3 ed
 R16   release, functional ECO, sign-off  +0.254       0          +0.073     n/a        0      47,851     500,651
 R17   global route, 44%, narrower die    not read     n/a        n/a        18,413     n/a    n/a        n/a
 R18   global route, R15's mouth overflow not read     n/a        n/a        3 edges    n/a    n/a        n/a
+R19   routed, via4 arrays after GR       not read     n/a        n/a        3 edges    0      n/a        n/a
+R20   release, base, whole sign-off      +1.572       0          +0.074     3 edges    0      47,759     500,125
+R21   release, functional ECO, sign-off  +0.298       0          +0.074     n/a        0      47,859     500,651
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -41,10 +44,13 @@ tracks that global routing lacked, and R12's setup and cells are the flow's esti
 synthesized count of the changed RTL, which was not adopted. R13 compares a clock trunk with the tree builder's own
 tree on R09's placement (placement parasitics; its row gives the trunk, which was not kept). R14's row is the flow
 change and slew ECO on the layout of commit 90c2a7d's flow, with sign-off's slack and the cell area before the ECO.
-R15 and R16 are the two revisions of release 1.0 from ``make signoff`` on a clean checkout of commit ca19726, with
-sign-off's figures; R15's overflow is the three gcell edges that global routing left short, and R16 was not routed
+R15 and R16 are the two revisions of a first release run, ``make signoff`` on a clean checkout of commit ca19726,
+with sign-off's figures; R15's overflow is the three gcell edges that global routing left short, and R16 was not routed
 globally, since the functional ECO routes incrementally on R15's database.
 R17 is a fourth attempt at the outline's area, at R09's height with a die 1,978.74 um wide; its overflow is the
 tracks that global routing lacked.
 R18 repeats R15's global route with three changes; its overflow is the gcell edges short of free tracks without
 them.
+R19 adds two via4 cuts at the margins' crossings with met5 and routes R15's global routes with them; its DRC figure
+is the router's violations. R20 and R21 are the two revisions of release 1.0 from ``make signoff`` on a clean
+checkout of commit b131c43, with sign-off's figures, and take the place of R15 and R16.
