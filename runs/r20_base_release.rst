@@ -46,5 +46,6 @@ router violations, DRC, LVS             0, clean, clean 0, clean, clean
 
 The via4 figures come from sign-off's IR results by ``doc/tables/power_tables.py``. The east margin's array on the
 VSS strap at 833.63 um now carries 2.81 mA, 1.41 mA a cut, and the highest current a cut is a single cut in channel
-B on the VSS strap at 983.68 um, 1.98 mA against the limit of 2.49 mA. Clock latency is 3.12 ns and skew 0.27 ns at
-the registers by sign-off. Coverage stays at 99.0% of lines and 97.8% of branches, mutants at 26 of 30 and 17 of 20.
+B on the VSS strap at 983.68 um, 1.98 mA against the limit of 2.49 mA. Every other layer of the grid stays at 30% of
+its limit or below (integration notes, Met5 straps). Clock latency is 3.12 ns and skew 0.27 ns at the registers by
+sign-off. Coverage stays at 99.0% of lines and 97.8% of branches, mutants at 26 of 30 and 17 of 20.
