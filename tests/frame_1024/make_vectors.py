@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser(description="Writes the vector files of a case 
 parser.add_argument("case", help="case definition (JSON)")
 parser.add_argument("--out", required=True)
 parser.add_argument("--entries", type=int, default=1 << 20, help="array size of the bench that reads the files")
+parser.add_argument("--revision", choices=generate.model.REVISIONS, default=generate.model.BASE)
 arguments = parser.parse_args()
 
 # The generator refuses files larger than the sign-off bench's arrays. The long-frame bench has
@@ -21,7 +22,7 @@ path = pathlib.Path(arguments.case)
 name = path.stem
 try:
     case = json.loads(path.read_text())
-    built = generate.build_case(name, case)
+    built = generate.build_case(name, case, arguments.revision)
     generate.write_case(pathlib.Path(arguments.out) / name, built)
 except (OSError, ValueError, generate.CaseError) as error:
     sys.exit(f"{name}: {error}")
