@@ -7,7 +7,8 @@ CHECK_NETLIST = $(CHECKS_BUILD)/netlist/$(notdir $(basename $(CHECK_DEF))).v
 CHECK_CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CHECK_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 FRAME_CASE = tests/cases/long/frame_1024.json
-FRAME_VECTORS = build/vectors_1024
+FRAME_VECTORS ?= build/vectors_1024
+FRAME_REVISION ?= base
 FRAME_BUILD = $(CHECKS_BUILD)/frame_1024
 FRAME_BENCH = $(FRAME_BUILD)/obj/frame_1024
 
@@ -84,7 +85,8 @@ pass-through-bad: $(CHECK_NETLIST) $(PASS_FILES) tests/cases/deliberate_fault_pa
 # the sign-off builds its bench.
 $(FRAME_VECTORS)/frame_1024/stamp: $(FRAME_CASE) model/roi_model.py model/generate.py tests/frame_1024/make_vectors.py
 	mkdir -p $(FRAME_VECTORS)
-	python3 tests/frame_1024/make_vectors.py $(FRAME_CASE) --out $(FRAME_VECTORS) > $(FRAME_VECTORS)/frame_1024.txt
+	python3 tests/frame_1024/make_vectors.py $(FRAME_CASE) --revision $(FRAME_REVISION) --out $(FRAME_VECTORS) \
+		> $(FRAME_VECTORS)/frame_1024.txt
 	cat $(FRAME_VECTORS)/frame_1024.txt
 	touch $@
 
@@ -109,7 +111,7 @@ frame-1024: $(FRAME_BENCH) $(FRAME_VECTORS)/frame_1024/stamp
 	cycles=$$(sed -n 's/^FIGURE frame_cycles //p' $(FRAME_BUILD)/run.log); \
 	estimate=$$(sed -n 's/.*estimate \([0-9]*\) cycles.*/\1/p' $(FRAME_VECTORS)/frame_1024.txt); \
 	test -n "$$cycles" && test -n "$$estimate" && \
-	echo "frame_cycles $$cycles (estimate $$estimate), $(FRAME_CASE), RTL bench tests/frame_1024 in Verilator" \
+	echo "frame_cycles $$cycles (estimate $$estimate), $(FRAME_CASE), $(FRAME_REVISION) revision, RTL bench tests/frame_1024 in Verilator" \
 		> $(CHECKS_BUILD)/frame_1024_cycles.txt
 	cat $(CHECKS_BUILD)/frame_1024_cycles.txt
 
