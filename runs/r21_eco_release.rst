@@ -55,3 +55,7 @@ ECO's DEF equal to the patched RTL in functional mode (``Verdict: EQUIVALENT (ex
 the ECO layout passed: chain trace and scan shift through all eight chains, the pass-through's two stages on 72
 bits and the accumulate enables apart. The four-state reset check ran on the patched RTL, for the reason given in
 R16. The ECO bench (twelve runs) passed on the RTL and on the final netlist.
+
+After the release run, the 1024 x 1024 frame with sixteen tiles was added to the second revision's checks (commit
+f74197a) and run on R21's patched RTL against the second revision's model: 691,056 cycles, every output beat and
+register equal to the model's (``FIT`` reads 0x00004520, as in the base).
