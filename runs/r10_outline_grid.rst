@@ -36,10 +36,8 @@ worst gcell                          479%           484%
 
 The hook removed 31 straps and 6,001 vias and pads. That freed 1,487 tracks, as small a gain as expected, and the
 design still lacks 18,723.
-The router names the cause::
-
-    [WARNING GRT-1285] 1154 nets must cross the edge of the area from (489.9, 0.0) to (2065.7, 676.2) um, but at
-    these settings the router counts 806 tracks across it, so the route can't finish.
+The router names the cause: 1,154 nets must cross the edge of the area from (489.9, 0.0) to (2065.7, 676.2) um,
+where it counts 806 tracks (its lines are kept in ``tools/logs/router_lines.rst``).
 
 The congestion map (``r10_congestion.png``) is black at the south mouths of channels A and C and the north mouth
 of channel B. A count of the placed cells by unit shows why: at 25% the channels take what the central channel has

@@ -41,10 +41,8 @@ because the demand moved (``r11_congestion.png``, ``r11_units.png``). Both buffe
 input stage now sit at channel B's mouth in the middle of the central channel, and from each hub 128 captured bits
 for the fitter and 112 bits of lane feed run along the channel between the hubs, the cut that the plan's DR-12
 warned about. The rest lies at the central band's ends in the margins, where lanes and the stitch datapath fill
-them, and at channel C's mouths::
-
-    [WARNING GRT-1285] 1115 nets must cross the edge of the area from (1173.0, 0.0) to (2065.7, 903.9) um, but at
-    these settings the router counts 915 tracks across it, so the route can't finish.
+them, and at channel C's mouths. The router counts 1,115 nets that must cross the edge of the area from (1173.0,
+0.0) to (2065.7, 903.9) um and 915 tracks across it.
 
 No flow setting removes the 128 captured bits a hub: the fitter needs both buffers' words, wherever it stands. The
 next attempt (R12) is the RTL cut that the plan named for this, the rescan words on the lane feed's wires.

@@ -63,10 +63,8 @@ rows. R11 recorded 18,725 for the frozen netlist with the hook scripts of its ow
 change, with the same logic under other register names, lacked 15,304 tracks and 3,875 in the central channel, so
 placement alone moves these figures by about 1,500 tracks overall and by more in the central channel. The change
 lowers the overflow by about a tenth, and the design still does not route. The router now names a cut at the
-north mouth of channel C::
-
-    [WARNING GRT-1285] 585 nets must cross the edge of the area from (1476.6, 903.9) to (2065.7, 1591.2) um, but at
-    these settings the router counts 415 tracks across it, so the route can't finish.
+north mouth of channel C: 585 nets must cross the edge of the area from (1476.6, 903.9) to (2065.7, 1591.2) um,
+where it counts 415 tracks.
 
 Most of the central channel's horizontal overflow remains under columns c1 and c2, along the lane row. The setup
 figure is the flow's estimate after the clock tree's repair, not a sign-off figure.

@@ -35,10 +35,8 @@ gcell edges short of free tracks     1              3,285
 worst gcell                          not recorded   257%
 ==================================== ============== ==============
 
-The router names the south row's mouths::
-
-    [WARNING GRT-1285] 978 nets must cross the edge of the area from (455.4, 0.0) to (1978.7, 676.2) um, but at
-    these settings the router counts 682 tracks across it, so the route can't finish.
+The router names the south row's mouths: 978 nets must cross the edge of the area from (455.4, 0.0) to (1978.7,
+676.2) um, where it counts 682 tracks (``tools/logs/router_lines.rst``).
 
 The central channel itself is light in the congestion map (``r17_congestion.png``). The overflow lies in the
 mouths of channels A, B and C, over the whole west margin and at both ends of the east margin. The units picture

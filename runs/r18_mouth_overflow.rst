@@ -6,11 +6,9 @@ finished with no violation. We took the layout of a second ``make signoff`` on a
 (same flow and settings as R15) and repeated its global route from the clock tree's database, to find whether the
 flow can start detailed routing with no edge short.
 
-The router names the same place in every run::
-
-    [INFO GRT-9011] Tightest area (483.0, 634.8) (510.6, 662.4) um: 136% of what detailed routing can fill
-    [WARNING GRT-1288] Incremental routing left 32 tracks of overflow above the least that the routes held;
-    2 gcell edges have more wires than free tracks, and the tightest area is near (552.0, 662.4) um.
+The router names the same place in every run. Its tightest area, (483.0, 634.8) to (510.6, 662.4) um, asks for
+136% of what detailed routing can fill, and after the incremental routes of the repairs 2 gcell edges near (552.0,
+662.4) um hold more wires than free tracks (``tools/logs/router_lines.rst``).
 
 That is the south mouth of channel A, between the port-0 control corners of macros c0 and c1 (buffer 0's tile and
 window 0). Its most crowded vertical edges carry 25 to 27 wires against 18 tracks of adjusted capacity. We counted

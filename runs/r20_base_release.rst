@@ -3,13 +3,9 @@ R20: the base revision with two via4 cuts in the margins, release 1.0
 
 ``make signoff`` ran on a clean clone of commit b131c43 with an empty build folder, ``FLOW_THREADS=8``. The flow is
 R15's with the via4 arrays of R19 added at the end of global routing, so placement and global routing repeat R15's
-exactly::
-
-    [INFO GRT-9038] Overflow: 5663 tracks on 2855 gcell edges, 3 edges short of tracks.
-    [WARNING GRT-1288] Incremental routing left 32 tracks of overflow above the least that the routes held;
-    2 gcell edges have more wires than free tracks, and the tightest area is near (552.0, 662.4) um.
-    [INFO FLW-0934] Gave 42 met4 to met5 crossings in the margins two via4 cuts.
-    [INFO DRT-0199]   Number of violations = 0.
+exactly. Global routing ended with 5,663 tracks over the adjusted capacity and 3 gcell edges short of tracks, and 2
+after the repairs' incremental routes. The stage then gave the 42 crossings in the margins their second cut, and
+detailed routing ended with no violation (``tools/logs/router_lines.rst``).
 
 Detailed routing therefore started with R15's 2 gcell edges short at channel A's south mouth (R18) and took 77
 seconds. At global routing, priced with sign-off's wire values, timing was met after the stage's repair. The first

@@ -50,8 +50,8 @@ coverage, lines / branches          99.0% / 97.8% 99.0% / 98.5%
 =================================== ============= =============
 
 Equivalence: sign-off's equiv proved the final netlist equal to the patched synthesized netlist (8,525 of 8,525
-register next states) and its rtl check matched the patched RTL, and eqcheck proved the netlist written from the
-ECO's DEF equal to the patched RTL in functional mode (``Verdict: EQUIVALENT (exit 0)``). The project's checks on
+register next states) and its rtl check matched the patched RTL, and the equivalence checker proved the netlist written from the
+ECO's DEF equal to the patched RTL in functional mode, with exit code 0. The project's checks on
 the ECO layout passed: chain trace and scan shift through all eight chains, the pass-through's two stages on 72
 bits and the accumulate enables apart. The four-state reset check ran on the patched RTL, for the reason given in
 R16. The ECO bench (twelve runs) passed on the RTL and on the final netlist.
