@@ -37,6 +37,7 @@ module reset_xcheck_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
   int          unknown_cycles = 0;
+  bit          check_scan_out;
 
   roi_reducer dut (.*);
 
@@ -46,6 +47,10 @@ module reset_xcheck_tb;
   // CONTROL OUTPUTS
   wire [12:0] control = {dma_live_tready, dma_ref_tready, dma_shift_valid, dma_shift_dx, cmp_tvalid, cmp_tuser,
                          cmp_tlast, ring_out_valid};
+
+  // A routed netlist's scan chains end on flip-flops that no reset reaches, so there scan_out
+  // carries data, and +scan_out_data leaves it out of the check
+  initial check_scan_out = !$test$plusargs("scan_out_data");
 
   initial begin
     // A deliberate bad input: +skip_reset never asserts the resets, so the check must fail
@@ -68,7 +73,7 @@ module reset_xcheck_tb;
 
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
-      if ($isunknown(control) || $isunknown(dma_shift_dy) || $isunknown(scan_out)) begin
+      if ($isunknown(control) || $isunknown(dma_shift_dy) || (check_scan_out && $isunknown(scan_out))) begin
         unknown_cycles++;
       end
     end
