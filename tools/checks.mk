@@ -12,11 +12,12 @@ FRAME_REVISION ?= base
 FRAME_BUILD = $(CHECKS_BUILD)/frame_1024
 FRAME_BENCH = $(FRAME_BUILD)/obj/frame_1024
 
-.PHONY: checks checks-bad scan-shift scan-shift-bad pass-through pass-through-bad frame-1024 frame-1024-bad
+.PHONY: checks checks-bad scan-shift scan-shift-bad pass-through pass-through-bad frame-1024 frame-1024-bad \
+	xcheck-layout xcheck-layout-bad
 
-checks: scan-shift pass-through frame-1024
+checks: scan-shift pass-through frame-1024 xcheck-layout
 
-checks-bad: scan-shift-bad pass-through-bad frame-1024-bad
+checks-bad: scan-shift-bad pass-through-bad frame-1024-bad xcheck-layout-bad
 
 # NETLIST FROM THE DEF
 # CHECK_DEF names the layout, the placed DEF by default and the routed one later; each gets a
@@ -120,3 +121,24 @@ frame-1024-bad: $(FRAME_BENCH) $(FRAME_VECTORS)/frame_1024/stamp tests/cases/del
 	python3 tests/cases/deliberate_fault_frame_1024.py $(FRAME_VECTORS)/frame_1024 $(FRAME_BUILD)/bad_vectors
 	! { $(call frame_run,$(FRAME_BUILD)/bad_vectors,$(FRAME_BUILD)/bad_run.log); }
 	grep -q '^FRAME FAIL' $(FRAME_BUILD)/bad_run.log
+
+# RESET CHECK ON THE LAYOUT
+# The four-state reset check of sim.mk on the netlist of CHECK_DEF, with scan_out taken as data.
+XCHECK_LAYOUT_BUILD = $(CHECKS_BUILD)/xcheck
+XCHECK_LAYOUT_SOURCES = -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	$(SRAM_MODEL) $(CHECK_NETLIST) tests/reset_xcheck/reset_xcheck_tb.sv
+
+xcheck-layout: $(CHECK_NETLIST) tests/reset_xcheck/reset_xcheck_tb.sv
+	mkdir -p $(XCHECK_LAYOUT_BUILD)
+	poppy sim $(XCHECK_LAYOUT_SOURCES) --top reset_xcheck_tb --seed 1 +scan_out_data > $(XCHECK_LAYOUT_BUILD)/xcheck.log 2>&1 \
+		|| { grep -E 'XCHECK|ERROR' $(XCHECK_LAYOUT_BUILD)/xcheck.log; exit 1; }
+	grep -q 'XCHECK PASS' $(XCHECK_LAYOUT_BUILD)/xcheck.log
+	echo "$$(grep 'XCHECK' $(XCHECK_LAYOUT_BUILD)/xcheck.log) ($(CHECK_NETLIST))"
+
+# The same netlist without any reset must fail.
+xcheck-layout-bad: $(CHECK_NETLIST) tests/reset_xcheck/reset_xcheck_tb.sv
+	mkdir -p $(XCHECK_LAYOUT_BUILD)
+	! poppy sim $(XCHECK_LAYOUT_SOURCES) --top reset_xcheck_tb --seed 1 +scan_out_data +skip_reset \
+		> $(XCHECK_LAYOUT_BUILD)/xcheck_bad.log 2>&1
+	grep 'XCHECK FAIL' $(XCHECK_LAYOUT_BUILD)/xcheck_bad.log
+

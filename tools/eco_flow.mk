@@ -97,7 +97,7 @@ eco-flow: $(if $(filter build/eco/synth/roi_reducer.v,$(ECO_NETLIST)),eco-synth)
 # it to the flow's own rules.
 eco-checks: $(ECO_DEF) $(ECO_SCAN_RECORD)
 	test -n "$(ECO_RTL_FILES)"
-	$(MAKE) --no-print-directory -o $(ECO_DEF) scan-shift pass-through FLOW_BUILD=$(ECO_CHECKS)/flow \
+	$(MAKE) --no-print-directory -o $(ECO_DEF) scan-shift pass-through xcheck-layout FLOW_BUILD=$(ECO_CHECKS)/flow \
 		CHECK_DEF=$(ECO_DEF) SCAN_RECORD=$(ECO_SCAN_RECORD) CHECKS_BUILD=$(ECO_CHECKS)
 	$(MAKE) --no-print-directory xcheck FLOW_BUILD=$(ECO_CHECKS)/flow RTL_FILES="$(ECO_RTL_FILES)" SIM_BUILD=$(ECO_CHECKS)/xcheck
 	$(MAKE) --no-print-directory frame-1024 FLOW_BUILD=$(ECO_CHECKS)/flow RTL_FILES="$(ECO_RTL_FILES)" CHECKS_BUILD=$(ECO_CHECKS) \
