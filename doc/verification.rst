@@ -529,12 +529,14 @@ equivalence, base netlist              against the patched RTL no proof (no answ
                                        and ``fit_enable_1`` named as the points that differ
 1024 x 1024 frame, second revision     691,056 cycles, every beat and register equal to the second revision's
                                        model (``make eco-checks``, run after R21)
+reset check, both routed netlists      no control output unknown in 400 cycles after reset, ``scan_out`` taken
+                                       as data (``make xcheck-layout``, run after R20 and R21)
 ====================================== ==========================================================================
 
 The bench rows come from ``signoff run signoff/roi_reducer.toml --only lock,design,bench`` and
 ``signoff run signoff/roi_reducer_eco.toml --only lock,design,bench`` (``make eco-bench``), and the coverage and
 mutant rows from ``signoff run signoff/roi_reducer_eco.toml --only coverage,mutants``. The model tests ran with the
-command of `Model tests`_, and the last four rows come from the make targets above.
+command of `Model tests`_, and the last five rows come from the make targets named.
 
 The mutant check drew no mutant in the logic that the second revision adds, the pixel tests and the inputs of the
 two accumulate enables, so it says nothing about that logic. The cases cover it instead. We computed from the model,

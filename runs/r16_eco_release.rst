@@ -69,10 +69,10 @@ coverage, lines / branches          99.0% / 97.8% 99.0% / 98.5%
 =================================== ============= =============
 
 Equivalence: sign-off's equiv proved the ECO's final netlist equal to the patched synthesized netlist (8,525 of
-8,525 register next states) and its rtl check matched the patched RTL; the equivalence checker proved the netlist written from the
-ECO's DEF equal to the patched RTL in functional mode, with exit code 0. The project's checks on the
-ECO layout passed: chain trace and scan shift through all eight chains, the pass-through's two stages on 72 bits,
-and the accumulate enables apart. The four-state reset check ran on the patched RTL, as it does for the base,
+8,525 register next states) and its rtl check matched the patched RTL; the equivalence checker proved the netlist
+written from the ECO's DEF equal to the patched RTL in functional mode, with exit code 0. The project's checks on
+the ECO layout passed: chain trace and scan shift through all eight chains, the pass-through's two stages on 72
+bits, and the accumulate enables apart. The four-state reset check ran on the patched RTL, as it does for the base,
 because the layout's chains end on flip-flops without reset, so ``scan_out`` is unknown after reset in any layout
 netlist. The ECO bench (twelve runs, the fit_eco run with the four cases of the second revision) passed on the RTL
 and on the final netlist.

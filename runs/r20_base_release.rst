@@ -24,7 +24,7 @@ The whole run on the repaired layout, recorded with ``--record``, ended::
 Its one open item is the outline goal (die area 3,444,232 um2 against 3,300,000), with the attempts R10 to R12 and
 R17. The project's checks on the routed layout passed: chain trace and scan shift through all eight chains, the
 pass-through's two register stages on all 72 bits, the 1024 x 1024 frame with sixteen tiles, the four-state reset
-check and both pipelines of the accumulate enables apart.
+check on the RTL (on the routed netlist too, after the run, R21) and both pipelines of the accumulate enables apart.
 
 ======================================= =============== ===============
 Figure                                  R15             R20

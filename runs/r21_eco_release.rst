@@ -50,12 +50,15 @@ coverage, lines / branches          99.0% / 97.8% 99.0% / 98.5%
 =================================== ============= =============
 
 Equivalence: sign-off's equiv proved the final netlist equal to the patched synthesized netlist (8,525 of 8,525
-register next states) and its rtl check matched the patched RTL, and the equivalence checker proved the netlist written from the
-ECO's DEF equal to the patched RTL in functional mode, with exit code 0. The project's checks on
-the ECO layout passed: chain trace and scan shift through all eight chains, the pass-through's two stages on 72
-bits and the accumulate enables apart. The four-state reset check ran on the patched RTL, for the reason given in
-R16. The ECO bench (twelve runs) passed on the RTL and on the final netlist.
+register next states) and its rtl check matched the patched RTL, and the equivalence checker proved the netlist
+written from the ECO's DEF equal to the patched RTL in functional mode, with exit code 0. The project's checks on
+the ECO layout passed: chain trace and scan shift through all eight chains, the pass-through's two stages on 72 bits
+and the accumulate enables apart. The four-state reset check ran on the patched RTL, for the reason given in R16.
+The ECO bench (twelve runs) passed on the RTL and on the final netlist.
 
 After the release run, the 1024 x 1024 frame with sixteen tiles was added to the second revision's checks (commit
 f74197a) and run on R21's patched RTL against the second revision's model: 691,056 cycles, every output beat and
-register equal to the model's (``FIT`` reads 0x00004520, as in the base).
+register equal to the model's (``FIT`` reads 0x00004520, as in the base). The four-state reset check was also
+added on each layout's netlist (commit 8752217), where each chain ends on a flip-flop without reset, so ``scan_out``
+is taken as data there. On R20's and R21's routed netlists no control output was unknown in the 400 cycles after
+reset, and both runs without reset failed as they must.
