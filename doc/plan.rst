@@ -7,10 +7,11 @@ frame from up to sixteen 32 x 32 tiles, and then equalizes the low-dose peripher
 with the persisted periphery. What is seen at the ports and registers, including the arithmetic and its rounding, is
 given in the interface specification. This plan gives the design behind it.
 
-The RTL is built with 30 lanes and passes the twelve bench runs. It has been synthesized (R01), placed (R02, R03)
-and given its clock trees (R04), but global routing overflows (R05), so nothing has been routed. Cell counts, cycle
-counts and layout figures below are measured and name the run or bench run that made them. Power and IR drop are
-still estimates, and every figure that rests on the SRAM's typical-only Liberty view is marked as one.
+The RTL is built with 30 lanes and passes the twelve bench runs. Both revisions have been routed and judged by the
+sign-off command on the floorplan of R09, with a die 76 um taller than the requirement's outline (R20 for the base
+and R21 for the second revision). Every check passes there except the outline, which stays open. Cell counts, cycle
+counts and layout figures below are measured and name the run or bench run that made them, and every figure that
+rests on the SRAM's typical-only Liberty view is marked as an estimate.
 
 Frame sequence
 --------------
