@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad clean
+.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad clean
 
 # MODEL AND VECTORS
 model-test:
@@ -38,6 +38,23 @@ fit-enables-bad: $(PLACED_DEF)
 	mkdir -p build/checks
 	python3 tests/cases/deliberate_fault_merged_enable.py $(PLACED_DEF) build/checks/merged_enable.def
 	! python3 tests/fit_enables/check_fit_enables.py build/checks/merged_enable.def
+
+# WIRE BUDGET
+# Nets and tracks across the cuts of the release floorplan and of the outline, from the
+# synthesized netlist and the map of units to regions. A cut over its budget is reported only.
+WIRE_BUDGET = python3 flow/wire_budget.py $(SYNTH_DIR)/roi_reducer.v --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF)
+
+wire-budget: $(SYNTH_DIR)/roi_reducer.v
+	for floorplan in release outline; do \
+		$(WIRE_BUDGET) --floorplan $$floorplan --output doc/tables/wire_budget_$$floorplan.rst \
+			--command "make wire-budget" || exit 1; \
+	done
+
+wire-budget-bad: $(SYNTH_DIR)/roi_reducer.v
+	mkdir -p build/checks
+	! $(WIRE_BUDGET) --floorplan outline --map tests/cases/wire_budget_solver_across_mouth.json \
+		--output build/checks/wire_budget_bad.rst 2> build/checks/wire_budget_bad.log
+	grep "unit solver lies across channel C, north mouth" build/checks/wire_budget_bad.log
 
 # SIGN-OFF
 # Both revisions from a clean checkout, outside CI. The base goes to GDS, and a first sign-off run
@@ -85,7 +102,7 @@ pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
 		openroad -exit -no_init -no_splash flow/pictures.tcl > $(PICTURE_DIR)/log.txt 2>&1 || { tail -5 $(PICTURE_DIR)/log.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad
+ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad
 
 clean:
 	rm -rf build/*
