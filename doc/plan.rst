@@ -435,32 +435,73 @@ C. The rows within 60 um of the two enable registers, which the check now holds 
 Horizontal tracks in the central channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every wire between the west and east halves of the block crosses the central channel, on met3 or met1 (met5 is the
-chip's). Across the channel's 217.2 um met3 has 319 tracks at its 0.68 um pitch, 255 at the router's usual 80%, and
-met1 has 639 tracks, of which 479 are clear of the supply rails (383 at 80%). The busiest cut lies just east of hub
-A. Counted from the top level's connections, with the units placed as above, it carries:
+Every wire between the west and east halves of the block crosses the central channel on met1 or met3 (met5 is the
+chip's), and every net between the central channel and a channel or margin takes a vertical met2 or met4 track in
+that channel's mouth. ``make wire-budget`` counts both from the synthesized netlist with ``flow/wire_budget.py``:
 
-================================================================== =====
-Wires across the cut                                               Count
-================================================================== =====
-hub A's lane feed to the SAD array                                 112
-hub A's captured words to the fitter's input stage                 128
-loader to buffer 1: words, write addresses, strobes                86
-search addresses and selects to buffer 0                           59
-rescan addresses to buffer 0                                       40
-stitch output to ``output_stream``: data, valid, user, last, ready 36
-g_rel and o_rel to the stitch datapath                             35
-status and frame shift to the ring and the west pins               91
-snapshot handshake, tile count and full-field toggle               8
-sequencer controls to the loader, buffer 0 and the stitch datapath 23
-clock, core reset, scan enable, test mode                          4
-total                                                              622
-================================================================== =====
+* regions: the central channel cut at the column edges (west margin part, c0, hub A, c1, channel B part, c2, hub
+  C, c3, east margin part) and the south and north halves of every channel and margin
+* cuts: the central channel's vertical cuts at the column edges and the south and north mouths of every channel
+  and margin. Two groups of mouths follow the edges that the router named at the outline (R10, R12, R17): the
+  south row from channel A to the east margin and the north mouths of channel C and the east margin
+* cells: the map of units (``flow/unit_map.json``) gives each instance a unit by its name and each unit a region
+  for each floorplan. Units follow the RTL: lanes with their taps, the feed select, reduction, vector and median,
+  each macro's capture column and its address and write drivers, each buffer's read stage, the loader, the
+  fitter's input stage, products, sums and solver, the stitch pixels' stages and geometry, the sequencer, both
+  sides of the register ring and the pass-through stages. Unnamed cells follow their neighbours' unit
+* SRAM pins: port 0's data edge lies in the channel that it faces, its control corner in the central channel
+  above or below its column. Ports lie where ``flow/pins.tcl`` puts them
+* nets: each net is routed as a tree of shortest paths over the regions of its pins, and counts once at every cut
+  that the tree crosses. Tie nets are left out and clock nets counted apart
+* tracks: met1 and met3 over the channel's height for a central cut, met2 and met4 over the channel's width for a
+  mouth, from the technology LEF's pitches. The met1 rails take 2 met1 tracks each, a met4 strap's via stacks 2
+  met3 tracks at every other rail (a strap crosses the channel every 54.28 um), and the two straps of
+  every channel and margin 4 or 5 met2 and 2 or 3 met4 tracks each. The rest is multiplied by the router's layer
+  adjustment in ``flow/route_setup.tcl``
+* budget: 75% of the adjusted tracks (``--budget``). A cut over its budget is reported, and fails only with
+  ``--enforce``
 
-The 622 wires need 97% of the 638 tracks that met1 and met3 give at 80%, before the power via stacks described under
-Power grid. The plan counted 500 wires here, with an 80-bit feed whose wires also carried the rescan pair. The 112-bit
-feed and the fitter's own 128 bits from hub A are what raise the count. The first build's lane select also ran along
-the whole lane row, until the compare chain replaced it (R08).
+The release map follows where the placer put each unit in R20's routed layout: ``--placed-def`` counts each unit's
+cells by region, and each unit takes the region that holds most of them. The outline map places the units as the
+table under Regions and density does, with the fitter's input stage in central c1 where the placer puts it.
+
+.. include:: tables/wire_budget_release.rst
+
+.. include:: tables/wire_budget_outline.rst
+
+We compared the counts with what the router reported. ``--placed-def`` also counts the nets whose routed wires on
+met1 to met4 cross each cut of R20's DEF:
+
+================================== ============ ============ =============================================
+Cut or edge                        Model        Router       Router's figure
+================================== ============ ============ =============================================
+central channel, eight cuts        340 to 776   332 to 603   routed nets, R20's DEF
+channel A, south mouth             132          278          routed nets, R20's DEF, with repair buffers
+channel A, south mouth             132          95           R18, cells of the netlist and SRAM pins only
+channel C, north mouth             100          203          routed nets, R20's DEF
+east margin, south and north mouth 417, 399     266, 301     routed nets, R20's DEF
+south row, A to east margin        1,455 / 708  1,154 / 806  R10, outline, nets / tracks
+north mouths of C and east margin  720 / 413    555 / 415    R12, outline with other columns and RTL
+south row, A to east margin        668 / 708    978 / 682    R17, die 1,978.74 um wide (model: release)
+================================== ============ ============ =============================================
+
+The model counts low at the buffers' mouths and high where a unit spreads over two regions:
+
+* the flow's repair buffers are not in the netlist, and in R18 they carried 115 of the 217 nets across channel A's
+  south mouth. The capture columns' mouths therefore count half of what was routed
+* a unit takes one region, so the share that the placer put beside it is missed (lanes 0 to 4 in the east
+  margin have 12% to 19% of their cells in central c3), and the east margin's mouths count more than was routed
+* the routed layout holds more nets than the adjusted tracks: detailed routing packed met4 at 0.615 um in channel A's
+  south mouth, against the 0.92 um track pitch, and R20's global route reported an overflow of 5,663 tracks on 2,855
+  gcell edges with only 3 edges short of tracks, and routed. A use above 100% therefore does not by itself stop the
+  flow, and the tracks before adjustment are the harder limit
+* R10, R12 and R17 placed units by the placer's own choice, at other column widths (R12, R17) or other RTL (R12),
+  so their figures bound the outline's counts without matching them
+
+At the outline every cut is over its budget and all but channel B's north mouth over its adjusted tracks. The
+channel mouths carry what the plan's table puts in the channels: the ring's two sides across channel A's north
+mouth, the solver in channel C's north half away from the sums in the east margin, and lanes and products in the
+east margin.
 
 Global routing does not route the block. On R02's placement the gcells of met1 to met4 lack 73,261 tracks, no placement
 of R03 came below 43,323, and the clocked design of R05 lacks 62,077, the largest share on met2. The router puts the

@@ -203,7 +203,9 @@ class Grid:
         index = max(first, 0)
         while core_west + step + index * step < x1:
             centre = core_west + step + index * step
-            if x0 + self.floorplan.halo <= centre <= x1 - self.floorplan.halo or x0 == 0.0 or x1 == self.floorplan.die_width:
+            margin = x0 == 0.0 or x1 == self.floorplan.die_width
+            inside = self.floorplan.core[0] <= centre <= self.floorplan.core[2]
+            if inside and (margin or x0 + self.floorplan.halo <= centre <= x1 - self.floorplan.halo):
                 positions.append(centre)
             index += 1
         return max(len(positions), 2), positions
@@ -664,12 +666,14 @@ def main():
         tracks = grid.cut_tracks(cut)
         total = sum(layer["adjusted"] for layer in tracks.values())
         rows.append({"name": cut_name, "label": cut["label"], "nets": len(crossing[cut_name]),
-                     "clock": clock_crossing[cut_name], "tracks": total, "layers": tracks})
+                     "clock": clock_crossing[cut_name], "tracks": total, "layers": tracks,
+                     "free": sum(layer["free"] for layer in tracks.values())})
     for area, inside in floorplan.areas.items():
         parts = floorplan.area_cuts(inside)
         total = sum(row["tracks"] for row in rows if row["name"] in parts)
         rows.append({"name": area, "label": area, "nets": area_nets[area], "clock": area_clock[area],
-                     "tracks": total, "layers": None, "parts": parts})
+                     "tracks": total, "layers": None, "parts": parts,
+                     "free": sum(row["free"] for row in rows if row["name"] in parts)})
     for row in rows:
         row["budget"] = math.floor(row["tracks"] * arguments.budget)
         row["use"] = 100.0 * row["nets"] / row["tracks"] if row["tracks"] else math.inf
@@ -750,14 +754,15 @@ def report(floorplan, grid, rows, pairs, busiest, signal_count, clock_count, tie
     for row in rows:
         status = f"over by {-row['margin']:,}" if row["margin"] < 0 else f"under by {row['margin']:,}"
         table.append([row["label"], grouped(row["nets"]), grouped(row["clock"]), grouped(row["tracks"]),
-                      grouped(row["budget"]), f"{row['use']:.0f}%", status])
+                      grouped(row["budget"]), f"{row['use']:.0f}%", status, grouped(row["free"])])
     lines += ["   " + line for line in rst_table(
-        ["Cut", "Nets", "Clock nets", "Tracks", "Budget", "Use", "Against budget"], table)]
+        ["Cut", "Nets", "Clock nets", "Tracks", "Budget", "Use", "Against budget", "Before adjustment"], table)]
     lines.append("")
     lines.append(f"Nets are the {signal_count:,} signal nets of the synthesized netlist, each routed as a tree over "
                  f"the regions of its pins. The {clock_count} clock nets, which the clock tree builds, are counted "
                  f"apart and not in the use, and the {tie_count} tie nets are left out, since every tie pin gets a "
-                 f"tie cell of its own. Use is nets over tracks.")
+                 f"tie cell of its own. Use is nets over tracks. The last column gives the tracks before the router's "
+                 f"layer adjustment, which detailed routing can fill.")
     lines.append("")
     lines.append("Tracks are counted after the supply rails, the met4 straps and their via stacks, times the "
                  "router's layer adjustment:")
