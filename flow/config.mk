@@ -81,7 +81,10 @@ export SCAN_CHAINS = 8
 # at the east edge. The plan's other places (the lanes in order along the central channel,
 # the hubs, the channels and margins) are fenced by UNIT_REGIONS = * with GPL_KEEP_OVERFLOW = 0,
 # which overflowed global routing three and a half times as much (run R03).
-export UNIT_REGIONS = pass_in pass_out output
+# Channels A and C are fenced with no cells in them, so that global placement leaves them to
+# the fixed capture flops. Cells of other units there put 54 more nets through channel A's
+# south mouth, which global routing left short of tracks (R18, R22).
+export UNIT_REGIONS = pass_in pass_out output channel_a_* channel_c_*
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -32,7 +32,8 @@ set north [$core yMax]
 # PLACES
 # Disjoint boxes that follow the floorplan. Each hub takes the mouths of its channel as well,
 # the pass-through stages the south and north ends of the east margin, and the compositor
-# stream the east end of the central channel.
+# stream the east end of the central channel. No rule names the channel halves, so a fenced
+# half holds no cell at global placement.
 set hub_a_mouth [um 60]
 set hub_c_mouth [um 110]
 set pass_end [um 150]
@@ -98,12 +99,10 @@ set rules {
     {^u_stitch\.}                                                west
     {^u_register_ring\.}                                         west_north
     {^u_ring_reset\.}                                            west_north
-    {^u_tile_loader\.}                                           channel_a_south
     {^u_buffer_0\.}                                              hub_a
     {^u_buffer_1\.}                                              hub_c
     {^u_sad_array\.g_lane\[([0-9]+)\]\.}                         lane
     {^u_sad_array\.tap\[([0-9]+)\]}                              lane
-    {^u_sad_array\.u_schedule\.}                                 channel_c_south
     {^u_sad_array\.(u_median|scan_|winner_|candidate_done|split_done|vector_)} fitter_input
     {^u_sequencer\.}                                             fitter_input
     {^u_core_reset\.}                                            fitter_input

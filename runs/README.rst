@@ -27,6 +27,7 @@ R18   global route, R15's mouth overflow not read     n/a        n/a        3 ed
 R19   routed, via4 arrays after GR       not read     n/a        n/a        3 edges    0      n/a        n/a
 R20   release, base, whole sign-off      +1.572       0          +0.074     3 edges    0      47,759     500,125
 R21   release, functional ECO, sign-off  +0.298       0          +0.074     n/a        0      47,859     500,651
+R22   routed, channels A and C fenced    +1.408       0          +0.104     0 edges    0      n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -54,3 +55,5 @@ them.
 R19 adds two via4 cuts at the margins' crossings with met5 and routes R15's global routes with them; its DRC figure
 is the router's violations. R20 and R21 are the two revisions of release 1.0 from ``make signoff`` on a clean
 checkout of commit b131c43, with sign-off's figures, and take the place of R15 and R16.
+R22 fences channels A and C empty at global placement on R20's floorplan; its slack is sign-off's before the
+slew ECO, its overflow the gcell edges that global routing left short, and its DRC figure the router's violations.
