@@ -42,7 +42,9 @@ fit-enables-bad: $(PLACED_DEF)
 # WIRE BUDGET
 # Nets and tracks across the cuts of the release floorplan and of the outline, from the
 # synthesized netlist and the map of units to regions. A cut over its budget is reported only.
-WIRE_BUDGET = python3 flow/wire_budget.py $(SYNTH_DIR)/roi_reducer.v --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF)
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+WIRE_BUDGET = python3 flow/wire_budget.py $(SYNTH_DIR)/roi_reducer.v --tech-lef $(TECH_LEF) --sram-lef $(SRAM_LEF) \
+	--cell-lef $(CELL_LEF)
 
 wire-budget: $(SYNTH_DIR)/roi_reducer.v
 	for floorplan in release outline; do \
