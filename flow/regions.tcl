@@ -182,11 +182,48 @@ for {set pass 0} {$pass < 4 && [llength $open] > 0} {incr pass} {
     set open $still_open
 }
 
+# FENCES FROM THE WIRE BUDGET
+# UNIT_FENCES names a file that the wire budget writes from the map of units: the box and the cells
+# of each region that it fences. Its regions join the places that UNIT_REGIONS fences, and give up
+# the pass-through stages' and the compositor stream's places where they overlap them.
+set fence_places {}
+if {[info exists ::env(UNIT_FENCES)] && $::env(UNIT_FENCES) ne ""} {
+    source $::env(UNIT_FENCES)
+    set member_place {}
+    dict for {region names} $fence_members {
+        set place fence_$region
+        lassign [lmap value [dict get $fence_boxes $region] {um $value}] x0 y0 x1 y1
+        if {$x0 >= $c3_east} {
+            set y0 [expr {max($y0, $south + $pass_end)}]
+            set y1 [expr {min($y1, $north - $pass_end)}]
+        }
+        if {$x1 > $east - $output_width && $y0 >= $central_south && $y1 <= $central_north} {
+            set x1 [expr {$east - $output_width}]
+        }
+        dict set places $place [list [list $x0 $y0 $x1 $y1]]
+        lappend fence_places $place
+        foreach name $names {
+            dict set member_place $name $place
+        }
+    }
+    set found 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $member_place $name]} {
+            dict set place_of $inst [dict get $member_place $name]
+            incr found
+        }
+    }
+    if {$found != [dict size $member_place]} {
+        utl::error FLW 994 "[expr {[dict size $member_place] - $found}] fenced cells of $::env(UNIT_FENCES) are not in the design."
+    }
+}
+
 # FENCED PLACES
 # UNIT_REGIONS names the places, by pattern, that this run fences; the others stay open.
 set fenced {}
 dict for {place boxes} $places {
-    foreach pattern $::env(UNIT_REGIONS) {
+    foreach pattern [concat $::env(UNIT_REGIONS) $fence_places] {
         if {[string match $pattern $place]} {
             dict set fenced $place $boxes
             break
