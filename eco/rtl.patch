@@ -43,3 +43,14 @@
        input_last <= data_last;
      end
    end
+--- a/rtl/ring_registers.sv
++++ b/rtl/ring_registers.sv
+@@ -34,7 +34,7 @@
+   output logic        full_field_toggle
+ );
+ 
+-  localparam logic [31:0] IDENTIFICATION = 32'h524F_4901;
++  localparam logic [31:0] IDENTIFICATION = 32'h524F_4902;
+ 
+   logic [4:0]  tile_count_field;
+   logic [8:0]  alpha_field;

@@ -1,5 +1,14 @@
 --- a/tb/roi_reducer_tb.sv
 +++ b/tb/roi_reducer_tb.sv
+@@ -32,7 +32,7 @@
+   localparam logic [7:0] ADDRESS_OFFSET = 8'h12;
+   localparam logic [7:0] ADDRESS_SHIFT = 8'h13;
+   localparam logic [7:0] ADDRESS_ERRORS = 8'h14;
+-  localparam logic [31:0] ID_VALUE = 32'h524F4901;
++  localparam logic [31:0] ID_VALUE = 32'h524F4902;
+ 
+   // PORTS
+   logic        clk;
 @@ -1728,6 +1728,16 @@
      if (worst > longint'(FRAME_CYCLE_LIMIT)) fail($sformatf("frame_cycles %0d exceeds the limit of %0d", worst, FRAME_CYCLE_LIMIT));
    endtask

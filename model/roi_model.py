@@ -51,7 +51,7 @@ OFFSET = 0x12
 SHIFT = 0x13
 ERRORS = 0x14
 
-ID_VALUE = 0x524F4901
+ID_VALUES = {BASE: 0x524F4901, ECO: 0x524F4902}
 
 RESET_VALUES = {
     FRAME_SIZE: 0x01000100,
@@ -133,7 +133,8 @@ class Config:
 
 
 class Registers:
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        self.id_value = ID_VALUES[revision]
         self.values = dict(RESET_VALUES)
 
     def write(self, address, value):
@@ -145,7 +146,7 @@ class Registers:
 
     def read(self, address):
         if address == ID:
-            return ID_VALUE
+            return self.id_value
         return self.values.get(address, 0)
 
     def snapshot(self):
@@ -452,7 +453,7 @@ class RoiReducer:
         if revision not in REVISIONS:
             raise ValueError(f"unknown revision {revision!r}")
         self.revision = revision
-        self.registers = Registers()
+        self.registers = Registers(revision)
         self.reset_core()
 
     def reset_core(self):
@@ -470,7 +471,7 @@ class RoiReducer:
         self.dma_shift = (0, 0)
 
     def reset_ring(self):
-        self.registers = Registers()
+        self.registers = Registers(self.revision)
 
     def write(self, address, value):
         self.registers.write(address, value)

@@ -319,6 +319,14 @@ def test_base_revision_counts_every_pair():
     assert model.RoiReducer().revision == model.BASE
 
 
+def test_id_tells_the_revisions_apart():
+    assert model.RoiReducer().read(model.ID) == 0x524F4901
+    second = model.RoiReducer(model.ECO)
+    assert second.read(model.ID) == 0x524F4902
+    second.reset_ring()
+    assert second.read(model.ID) == 0x524F4902
+
+
 def test_unknown_revision_is_refused():
     with pytest.raises(ValueError):
         model.pair_sums([1], [1], "second")
