@@ -488,13 +488,16 @@ proc find_gate {master_name inputs} {
 
 # REWIRING
 # Every input of a changed or new register but its clock and scan pins takes its patched net.
+# A new cell belongs to the cone of the register that first needed it.
 set old_nets {}
 set rewired {}
+set cone_of {}
 while {[llength $pending_registers] > 0} {
     set key [lindex $pending_registers 0]
     set pending_registers [lrange $pending_registers 1 end]
     set name [dict get $new_register $key]
     set inst [base_register_inst $key]
+    set first_new [llength $new_insts]
     foreach {pin net} $pins_of($name) {
         set mterm [[$inst getMaster] findMTerm $pin]
         if {$mterm eq "NULL"} {
@@ -515,6 +518,9 @@ while {[llength $pending_registers] > 0} {
         }
         $iterm connect $target
         lappend rewired "$key/$pin"
+    }
+    foreach cell [lrange $new_insts $first_new end] {
+        dict set cone_of [$cell getName] $key
     }
 }
 puts "ECO rewired: [join $rewired {, }]"
@@ -600,6 +606,9 @@ foreach key $changed {
 array set place_target {}
 foreach inst $new_insts {
     set place_target($inst) [list $home_x $home_y]
+    if {[dict exists $cone_of [$inst getName]]} {
+        set place_target($inst) [inst_center [dict get $base_register [dict get $cone_of [$inst getName]]]]
+    }
 }
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $new_insts {
@@ -1006,6 +1015,7 @@ foreach inst $new_insts {
     dict set copied [$inst getName] 1
 }
 set added {}
+set cone_cells {}
 set resized {}
 set moved {}
 set fill_count 0
@@ -1019,6 +1029,9 @@ foreach inst [$block getInsts] {
     if {![dict exists $start_place $name]} {
         if {[dict exists $copied $name]} {
             dict lappend added cone [$master getName]
+            if {[dict exists $cone_of $name]} {
+                dict lappend cone_cells [dict get $cone_of $name] [$master getName]
+            }
         } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
             dict lappend added diode [$master getName]
         } else {
@@ -1056,6 +1069,9 @@ foreach origin {cone repair diode} {
     if {[llength $masters] > 0} {
         puts "ECO added $origin: [llength $masters] ([by_master $masters])"
     }
+}
+dict for {key masters} $cone_cells {
+    puts "ECO cone of $key: [llength $masters] ([by_master $masters])"
 }
 foreach entry $removed {
     puts "ECO removed: $entry"
