@@ -2,7 +2,9 @@ ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco/flow
 ECO_THREADS ?= 4
 ECO_NETLIST ?= build/eco/synth/roi_reducer.v
-ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1
+# Accumulate enables, and the ring node's read value bits that the ID changes
+ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1 \
+	u_register_ring.u_node.read_value[0] u_register_ring.u_node.read_value[1]
 ECO_SETUP_MARGIN = 0.6
 ECO_WORK = $(abspath $(ECO_BUILD))
 ECO_RESULTS = $(ECO_WORK)/results/sky130hd/roi_reducer/base
