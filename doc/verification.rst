@@ -513,6 +513,11 @@ model expects 0x3f98 and 0x1a7. Given the base RTL in place of the second revisi
 the patched RTL. ``make eco-equiv-base-fails`` compares the base revision's netlist with the patched RTL, and passes
 only when no proof is found and the two accumulate enables are named as the points that differ.
 
+Four faults in the second revision's sign-off configuration show that its bench catches errors in the new enable
+logic. Each patches the added lines of ``eco/rtl.patch`` and must fail the bench: the live pixel judged alone, 0
+left out but 65,535 counted, pixel 1 given pixel 0's flag, and the reference of an even dx taken for an odd dx. In
+a faults run of that configuration the ``fit_eco`` run caught all four.
+
 ====================================== ==========================================================================
 Check                                  Result
 ====================================== ==========================================================================
