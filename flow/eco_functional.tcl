@@ -732,7 +732,9 @@ foreach inst $new_insts {
 # ELECTRICAL REPAIR
 # Only the nets of new cells may be buffered and only new cells sized: every other net and cell
 # is held while the repair runs. Without margins the comparators' 1x gates were left driving
-# long wires that the sign-off's extraction put at four times the slew limit.
+# long wires that the sign-off's extraction put at four times the slew limit. The repairs also
+# take no 1x buffer, since the router led a clkbuf_1's net round congestion to twice its
+# placement length, 1.17 ns of slew against the limit of 1 ns.
 set held_nets {}
 foreach net [$block getNets] {
     set free 0
@@ -755,6 +757,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_design -slew_margin 40 -cap_margin 40
 
 # The new gates sit behind the base's buffer-select tree, which leaves them less than 3 ns at
@@ -763,6 +766,7 @@ repair_design -slew_margin 40 -cap_margin 40
 # sizes and buffers, because its other moves rebuild logic and touch the clock tree.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence {size buffer} \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
