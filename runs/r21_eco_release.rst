@@ -62,3 +62,48 @@ register equal to the model's (``FIT`` reads 0x00004520, as in the base). The fo
 added on each layout's netlist (commit 8752217), where each chain ends on a flip-flop without reset, so ``scan_out``
 is taken as data there. On R20's and R21's routed netlists no control output was unknown in the 400 cycles after
 reset, and both runs without reset failed as they must.
+
+The stage's counts against sign-off's
+-------------------------------------
+
+After the release we compared R20's final DEF with R21's, fill, decap and tap cells apart, and read the ECO stage's
+log and sign-off's frozen items, to explain why the stage reports 102 cells added and 37 nets rerouted with 129 new,
+where sign-off reports 100 cells added and 460 nets rerouted.
+
+Cells. R21 holds 102 cells that R20 lacks, and lacks two that R20 holds. No cell moved, and only fill cells changed
+their master.
+
+==================== ===== ==========================================================================
+Cells                Count Names and masters
+==================== ===== ==========================================================================
+cone gates           44    ``eco_cell_*``, the masters of the stage's cone line
+repair buffers       56    52 ``load_slew*`` and 4 ``rebuffer*``: 32 buf_1, 18 buf_2, 1 buf_4, 5 clkbuf_1
+antenna diodes       2     ``ANTENNA_*``, diode_2, both on the existing net ``net9562``
+removed              2     the hold buffers ``hold9445`` and ``hold10664`` (clkbuf_1)
+==================== ===== ==========================================================================
+
+The diodes did not come from the stage's own antenna loop, which ran no round. The router placed them in its
+antenna repair at the end of detailed routing, where it also rerouted 15 nets with jumpers. Sign-off's 100 equals
+the 44 gates and 56 buffers, so it leaves out the two diodes, as it leaves out fill and tap cells. The difference
+is therefore the diodes, as the record above supposed. In R22, where the router placed no diode, sign-off's count
+equals the stage's (169).
+
+Nets. The stage counts its nets before routing and by their pins. Its 37 rerouted nets are existing nets whose pins
+changed and which still had wires, which the stage removed. Its 129 new nets are the nets without wires at that
+point: the 100 nets that are new in the DEF (44 outputs of cone gates and 56 of repair buffers), and 29 existing
+nets whose wires the electrical repair (25) and the timing repair (4) had already removed when they buffered them.
+So the stage handed the router 166 nets, 66 of them existing ones.
+
+The DEFs show what the router did besides. Of the 50,019 nets in both, 363 have other wires:
+
+* 67 with other pins: the stage's 66, and ``net9562``, which gained the two diodes during routing
+* 296 with the same pins, which the router rerouted on its own: wires that the incremental global route took off
+  13 nets, the neighbours that detailed routing moved to clear the 432 shorts and spacing violations of its first
+  pass, where new wires met old ones, and the jumpers of the antenna repair. Five of them differ only in the order
+  of their segments.
+
+With the 100 new nets that makes 463 nets, or 458 when a change of segment order alone is left out. Sign-off's 460
+lies between; we did not trace which nets make up the remaining difference. The stage's figures are the nets it
+chose to reroute, and sign-off's include the router's own rerouting of neighbours, so the two measure different
+things. The [frozen] table sets no limit on rerouted nets, and the clock tree, pins, pin order and outline were
+unchanged.
