@@ -27,6 +27,8 @@ R18   global route, R15's mouth overflow not read     n/a        n/a        3 ed
 R19   routed, via4 arrays after GR       not read     n/a        n/a        3 edges    0      n/a        n/a
 R20   release, base, whole sign-off      +1.572       0          +0.074     3 edges    0      47,759     500,125
 R21   release, functional ECO, sign-off  +0.298       0          +0.074     n/a        0      47,859     500,651
+R22   functional ECO with ID, sign-off   +0.240       0          +0.075     n/a        0      47,905     500,868
+R23   functional ECO with ID, partial    +0.292       0          +0.075     n/a        n/a    n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -54,3 +56,6 @@ them.
 R19 adds two via4 cuts at the margins' crossings with met5 and routes R15's global routes with them; its DRC figure
 is the router's violations. R20 and R21 are the two revisions of release 1.0 from ``make signoff`` on a clean
 checkout of commit b131c43, with sign-off's figures, and take the place of R15 and R16.
+R22 is a whole sign-off run of the second revision with its own ``ID`` on R20's routed database, which failed on
+slew, and R23 the same ECO with the repair's smallest buffer at 2x, judged only by the frozen, electrical, slack and
+goals checks (runs/r22_eco_id.rst).
