@@ -488,13 +488,16 @@ proc find_gate {master_name inputs} {
 
 # REWIRING
 # Every input of a changed or new register but its clock and scan pins takes its patched net.
+# A new cell belongs to the cone of the register that first needed it.
 set old_nets {}
 set rewired {}
+set cone_of {}
 while {[llength $pending_registers] > 0} {
     set key [lindex $pending_registers 0]
     set pending_registers [lrange $pending_registers 1 end]
     set name [dict get $new_register $key]
     set inst [base_register_inst $key]
+    set first_new [llength $new_insts]
     foreach {pin net} $pins_of($name) {
         set mterm [[$inst getMaster] findMTerm $pin]
         if {$mterm eq "NULL"} {
@@ -515,6 +518,9 @@ while {[llength $pending_registers] > 0} {
         }
         $iterm connect $target
         lappend rewired "$key/$pin"
+    }
+    foreach cell [lrange $new_insts $first_new end] {
+        dict set cone_of [$cell getName] $key
     }
 }
 puts "ECO rewired: [join $rewired {, }]"
@@ -600,6 +606,9 @@ foreach key $changed {
 array set place_target {}
 foreach inst $new_insts {
     set place_target($inst) [list $home_x $home_y]
+    if {[dict exists $cone_of [$inst getName]]} {
+        set place_target($inst) [inst_center [dict get $base_register [dict get $cone_of [$inst getName]]]]
+    }
 }
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $new_insts {
@@ -723,7 +732,9 @@ foreach inst $new_insts {
 # ELECTRICAL REPAIR
 # Only the nets of new cells may be buffered and only new cells sized: every other net and cell
 # is held while the repair runs. Without margins the comparators' 1x gates were left driving
-# long wires that the sign-off's extraction put at four times the slew limit.
+# long wires that the sign-off's extraction put at four times the slew limit. The repairs also
+# take no 1x buffer, since the router led a clkbuf_1's net round congestion to twice its
+# placement length, 1.17 ns of slew against the limit of 1 ns.
 set held_nets {}
 foreach net [$block getNets] {
     set free 0
@@ -746,6 +757,7 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 repair_design -slew_margin 40 -cap_margin 40
 
 # The new gates sit behind the base's buffer-select tree, which leaves them less than 3 ns at
@@ -754,6 +766,7 @@ repair_design -slew_margin 40 -cap_margin 40
 # sizes and buffers, because its other moves rebuild logic and touch the clock tree.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence {size buffer} \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+unset_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
@@ -1006,6 +1019,7 @@ foreach inst $new_insts {
     dict set copied [$inst getName] 1
 }
 set added {}
+set cone_cells {}
 set resized {}
 set moved {}
 set fill_count 0
@@ -1019,6 +1033,9 @@ foreach inst [$block getInsts] {
     if {![dict exists $start_place $name]} {
         if {[dict exists $copied $name]} {
             dict lappend added cone [$master getName]
+            if {[dict exists $cone_of $name]} {
+                dict lappend cone_cells [dict get $cone_of $name] [$master getName]
+            }
         } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
             dict lappend added diode [$master getName]
         } else {
@@ -1056,6 +1073,9 @@ foreach origin {cone repair diode} {
     if {[llength $masters] > 0} {
         puts "ECO added $origin: [llength $masters] ([by_master $masters])"
     }
+}
+dict for {key masters} $cone_cells {
+    puts "ECO cone of $key: [llength $masters] ([by_master $masters])"
 }
 foreach entry $removed {
     puts "ECO removed: $entry"

@@ -28,6 +28,8 @@ R19   routed, via4 arrays after GR       not read     n/a        n/a        3 ed
 R20   release, base, whole sign-off      +1.572       0          +0.074     3 edges    0      47,759     500,125
 R21   release, functional ECO, sign-off  +0.298       0          +0.074     n/a        0      47,859     500,651
 R22   routed, channels A and C fenced    +1.408       0          +0.104     0 edges    0      n/a        n/a
+R23   functional ECO with ID, sign-off   +0.240       0          +0.075     n/a        0      47,905     500,868
+R24   functional ECO with ID, partial    +0.292       0          +0.075     n/a        n/a    n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -57,3 +59,6 @@ is the router's violations. R20 and R21 are the two revisions of release 1.0 fro
 checkout of commit b131c43, with sign-off's figures, and take the place of R15 and R16.
 R22 fences channels A and C empty at global placement on R20's floorplan; its slack is sign-off's before the
 slew ECO, its overflow the gcell edges that global routing left short, and its DRC figure the router's violations.
+R23 is a whole sign-off run of the second revision with its own ``ID`` on R20's routed database, which failed on
+slew, and R24 the same ECO with the repair's smallest buffer at 2x, judged only by the frozen, electrical, slack and
+goals checks (runs/r23_eco_id.rst).
