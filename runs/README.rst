@@ -30,6 +30,7 @@ R21   release, functional ECO, sign-off  +0.298       0          +0.074     n/a 
 R22   routed, channels A and C fenced    +1.408       0          +0.104     0 edges    0      n/a        n/a
 R23   functional ECO with ID, sign-off   +0.240       0          +0.075     n/a        0      47,905     500,868
 R24   functional ECO with ID, partial    +0.292       0          +0.075     n/a        n/a    n/a        n/a
+R25   synthesis, rescan RTL wire cuts    n/a          n/a        n/a        n/a        n/a    38,903     n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -62,3 +63,5 @@ slew ECO, its overflow the gcell edges that global routing left short, and its D
 R23 is a whole sign-off run of the second revision with its own ``ID`` on R20's routed database, which failed on
 slew, and R24 the same ECO with the repair's smallest buffer at 2x, judged only by the frozen, electrical, slack and
 goals checks (runs/r23_eco_id.rst).
+R25 makes R12's rescan word cut and a rescan address cut in the RTL, kept as a patch that the frozen RTL does
+not adopt. Its cells are the synthesized count with both cuts.
