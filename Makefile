@@ -54,7 +54,7 @@ wire-budget: $(SYNTH_DIR)/roi_reducer.v
 
 wire-budget-bad: $(SYNTH_DIR)/roi_reducer.v
 	mkdir -p build/checks
-	! $(WIRE_BUDGET) --floorplan outline --map tests/cases/wire_budget_solver_across_mouth.json \
+	! $(WIRE_BUDGET) --floorplan outline --map tests/cases/wire_budget/solver_across_mouth.json \
 		--output build/checks/wire_budget_bad.rst 2> build/checks/wire_budget_bad.log
 	grep "unit solver lies across channel C, north mouth" build/checks/wire_budget_bad.log
 

@@ -26,6 +26,8 @@ parser.add_argument("--cell-lef", help="standard-cell LEF: adds each region's ce
 parser.add_argument("--density", type=float, default=0.60, help="density limit of a region")
 parser.add_argument("--write-fences", help="Tcl file of placement fences for the units that the map's fence list "
                                             "names in this floorplan, for the layout's regions script")
+parser.add_argument("--place-from-def", action="store_true",
+                    help="take each cell's region from the placed DEF instead of the map's region of its unit")
 parser.add_argument("--placed-def", help="placed or routed DEF: report each unit's cells by region and "
                                          "the routed nets across each cut")
 arguments = parser.parse_args()
@@ -612,7 +614,15 @@ def main():
         raise BadInput(f"found {len(macros)} of the {len(description['macros'])} macros")
     unit_of = classify(cells, unit_map["entries"])
     place = place_units(unit_of, unit_map["regions"], floorplan, all_region_names)
-    regions_of_unit = check_units(place, floorplan)
+    if arguments.place_from_def:
+        if not arguments.placed_def:
+            raise BadInput("--place-from-def needs --placed-def")
+        place = placed_regions(floorplan, place)
+        regions_of_unit = collections.defaultdict(set)
+        for unit, region in place.values():
+            regions_of_unit[unit].add(region)
+    else:
+        regions_of_unit = check_units(place, floorplan)
     port_region = place_ports(description, floorplan, ports)
 
     # NETS
@@ -946,6 +956,42 @@ def compress_lanes(units):
 
 # CALIBRATION
 # Cells of each unit by region in a placed DEF, and the routed nets whose wires cross each cut.
+# Each cell's region where the placed DEF puts it. The flow removes some of synthesis's buffers,
+# whose cells then keep the region of their unit in the map, and are counted. A cell that lies
+# under a macro is a bad input: the DEF belongs to another floorplan.
+def placed_regions(floorplan, place):
+    with open(arguments.placed_def) as handle:
+        text = handle.read()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE).group(1))
+    components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.MULTILINE | re.DOTALL).group(0)
+    located = {}
+    for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                 components, re.MULTILINE):
+        located[name.replace("\\", "")] = (int(x) / dbu, int(y) / dbu)
+    result = {}
+    missing = 0
+    for name, (unit, mapped) in place.items():
+        if name not in located:
+            missing += 1
+            result[name] = (unit, mapped)
+            continue
+        x, y = located[name]
+        region = floorplan.region_at(x, y)
+        if region is None:
+            # Global placement may leave a cell over a macro, and the macros stand a little off the
+            # floorplan's ideal columns: take the nearest region within 100 um.
+            distance, region = min((math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1)), name_)
+                                   for name_, (x0, y0, x1, y1) in floorplan.regions.items())
+            if distance > 100:
+                raise BadInput(f"cell {name} of {arguments.placed_def} lies {distance:.1f} um outside every region")
+        result[name] = (unit, region)
+    if missing > len(place) // 10:
+        raise BadInput(f"{arguments.placed_def} lacks {missing} of the netlist's {len(place)} cells")
+    print(f"{missing} cells of the netlist are not in {arguments.placed_def} and keep their mapped region",
+          file=sys.stderr)
+    return result
+
+
 def calibrate(floorplan, place, rows, crossing, clock_crossing):
     with open(arguments.placed_def) as handle:
         text = handle.read()
