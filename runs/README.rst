@@ -31,6 +31,7 @@ R22   routed, channels A and C fenced    +1.408       0          +0.104     0 ed
 R23   functional ECO with ID, sign-off   +0.240       0          +0.075     n/a        0      47,905     500,868
 R24   functional ECO with ID, partial    +0.292       0          +0.075     n/a        n/a    n/a        n/a
 R25   synthesis, rescan RTL wire cuts    n/a          n/a        n/a        n/a        n/a    38,903     n/a
+R26   synthesis, loader and link cuts    n/a          n/a        n/a        n/a        n/a    39,176     n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -64,4 +65,5 @@ R23 is a whole sign-off run of the second revision with its own ``ID`` on R20's 
 slew, and R24 the same ECO with the repair's smallest buffer at 2x, judged only by the frozen, electrical, slack and
 goals checks (runs/r23_eco_id.rst).
 R25 makes R12's rescan word cut and a rescan address cut in the RTL, kept as a patch that the frozen RTL does
-not adopt. Its cells are the synthesized count with both cuts.
+not adopt. Its cells are the synthesized count with both cuts. R26 does the same for a one-word loader and a
+4-bit link for the solve results.
