@@ -210,8 +210,12 @@ if {[info exists ::env(UNIT_FENCES)] && $::env(UNIT_FENCES) ne ""} {
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {[dict exists $member_place $name]} {
-            dict set place_of $inst [dict get $member_place $name]
             incr found
+            # The pass-through stages and the compositor stream keep their own places.
+            if {[dict exists $place_of $inst] && [dict get $place_of $inst] in {pass_in pass_out output}} {
+                continue
+            }
+            dict set place_of $inst [dict get $member_place $name]
         }
     }
     if {$found != [dict size $member_place]} {
