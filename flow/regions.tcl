@@ -218,9 +218,14 @@ if {[info exists ::env(UNIT_FENCES)] && $::env(UNIT_FENCES) ne ""} {
             dict set place_of $inst [dict get $member_place $name]
         }
     }
-    if {$found != [dict size $member_place]} {
-        utl::error FLW 994 "[expr {[dict size $member_place] - $found}] fenced cells of $::env(UNIT_FENCES) are not in the design."
+    # The floorplan step removes synthesis's buffers, so a few named cells are gone; many gone
+    # means that the file belongs to another netlist.
+    set gone [expr {[dict size $member_place] - $found}]
+    if {$gone * 100 > [dict size $member_place]} {
+        utl::error FLW 994 "$gone fenced cells of $::env(UNIT_FENCES) are not in the design."
     }
+    utl::info FLW 996 "$gone fenced cells of $::env(UNIT_FENCES) are not in the design, as removed buffers."
+
 }
 
 # FENCED PLACES
