@@ -32,6 +32,9 @@ R23   functional ECO with ID, sign-off   +0.240       0          +0.075     n/a 
 R24   functional ECO with ID, partial    +0.292       0          +0.075     n/a        n/a    n/a        n/a
 R25   synthesis, rescan RTL wire cuts    n/a          n/a        n/a        n/a        n/a    38,903     n/a
 R26   synthesis, loader and link cuts    n/a          n/a        n/a        n/a        n/a    39,176     n/a
+R27   global route, outline, RTL cuts    +0.674       0          n/a        8,950      n/a    39,515     n/a
+R28   global route, outline, fenced map  +0.314       0          n/a        31,271     n/a    39,515     n/a
+R29   global route, outline, fitter east +0.769       0          n/a        25,888     n/a    39,515     n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -67,3 +70,6 @@ goals checks (runs/r23_eco_id.rst).
 R25 makes R12's rescan word cut and a rescan address cut in the RTL, kept as a patch that the frozen RTL does
 not adopt. Its cells are the synthesized count with both cuts. R26 does the same for a one-word loader and a
 4-bit link for the solve results.
+R27 to R29 are the three layouts at the requirement's outline in release 1.1, with the RTL of both patches: their
+overflow is the tracks over the adjusted capacity that global routing left, their setup the flow's estimate after
+the clock tree, and their cells the synthesized count.
