@@ -504,20 +504,21 @@ channel mouths carry what the plan's table puts in the channels: the ring's two 
 mouth, the solver in channel C's north half away from the sums in the east margin, and lanes and products in the
 east margin.
 
-Global routing does not route the block. On R02's placement the gcells of met1 to met4 lack 73,261 tracks, no placement
-of R03 came below 43,323, and the clocked design of R05 lacks 62,077, the largest share on met2. The router puts the
-cause at the central channel as a whole: 2,641 nets must cross its edges, which give 1,841 tracks. Its long edges are
-macro edges except at the mouths of the margins and of channels A to C, so every net between the central channel and a
-channel or margin takes one of the mouths' vertical tracks (R05). A netlist with the planned 24 lanes, placed without
-regions, still lacked 56,414 tracks (R03), so the lane count is not the main cause.
+At the outline global routing has not closed. The first builds lacked 40,000 to 62,000 tracks (R05, R08), and
+seven later layouts each lacked between 8,950 and 31,271: central-channel rails fed from the channels (R10), a wide
+channel B holding the fitter (R11), the rescan words on the lane feed and a one-word loader (R12), a die of the
+outline's area at the release floorplan's height (R17), the four RTL cuts of R25 and R26 with R12's columns (R27),
+and the units fenced by the budget's map (R28, R29). The best, R27, lacks 8,950 tracks with 101 gcell edges short,
+at the cut into the north-east corner and under c2. The budget above gives the reason. The lane row, with its chain,
+feeds and selects, fills the 217.2 um central channel to its density limit by itself, so the other units and the
+overflow of the lanes go to the channels and margins, and their wires cross the mouths. Each fence that took load
+off one cut put it on another, and packing the lanes denser (R28) cost more in their own wires than it saved in
+crossings. The RTL cuts therefore stay out of the frozen RTL, kept as patches beside their records, and the die
+keeps the 295.63 um central channel.
 
-The compare chain along the lanes lowered the clocked design's overflow from 62,077 to 40,039 tracks (R08), and a
-taller central channel or emptier channels lower it further without closing it (R06). The remedies below have not
-been tried. The rescan words can travel on the lane feed's wires, as first planned, which takes 128 captured bits off
-the lane row. The central channel's straps can lose their via stacks, as
-planned. The loader's path can narrow to one word a cycle, which saves 32 wires and adds 512 cycles to the first load
-(76,364 cycles for the workload, still within 90,000). The central channel of 295.63 um in the table of possible
-channels would give 36% more tracks for 78 um more die height.
+On the release floorplan channels A and C are fenced with no cells at global placement, so that they hold the
+capture flip-flops and the repairs alone (R22). Global routing then leaves no gcell edge short of tracks, where
+R15 and R20 started detailed routing with 2 or 3.
 
 Pins
 ~~~~
@@ -741,8 +742,8 @@ no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics o
 * at most 1.98 mA in a via4 cut, against the technology LEF's 2.49 mA, with two cuts at the margins' crossings (R19)
 
 The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
-datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, and the three attempts R10 to
-R12). A die of the outline's area at this height, 1,978.74 um wide, lacked tracks in the mouths and margins
+datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, R10 to R12 and R27 to R29,
+under Horizontal tracks in the central channel). A die of the outline's area at this height, 1,978.74 um wide, lacked tracks in the mouths and margins
 instead (R17). So the die is 2,065.68 x 1,667.36 um with a 295.63 um central channel, 1.24:1, and the cells start
 at 38.5% of the core outside the macros. The clock tree is the tree builder's own, because a trunk drawn from the floorplan cost
 more clock power and hold buffers than it saved in latency (R13). Where the measured figures differ from the
