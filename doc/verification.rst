@@ -544,7 +544,7 @@ mutant rows from ``signoff run signoff/roi_reducer_eco.toml --only coverage,muta
 command of `Model tests`_, and the last five rows come from the make targets named.
 
 The mutant check drew no mutant in the logic that the second revision adds, the pixel tests and the inputs of the
-two accumulate enables, so it says nothing about that logic. The cases cover it instead. We computed from the model,
+two accumulate enables, so it says nothing about that logic. The four faults above and the cases cover it instead. We computed from the model,
 for every frame of the four cases, the ``FIT`` that four plausible wrong rules would give. These are one enable for
 both pixels of a beat, the enables of the two pixels swapped, the live pixel judged alone and the reference pixel
 judged alone. The shared and swapped enables give another ``FIT`` in every frame of ``eco_pair``, the live pixel
