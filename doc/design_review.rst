@@ -2,8 +2,11 @@ Design review
 =============
 
 Each row below is a fault that a review of the plan showed with a failing case. Rows DR-1 to DR-12 come from the review
-before design work began and rows R2-1 to R2-5 from the review of the revised plan. Rows A-1 to A-6 are later changes of
-the architecture, each with the case that called for it or, where none was recorded, what it costs. The fixes are in the
+before design work began and rows R2-1 to R2-5 from the review of the revised plan. Rows A-1 to A-7 are later changes of
+the architecture, each with the case that called for it or, where none was recorded, what it costs. Rows B-1 to B-6
+come from a review of the four RTL wire cuts of R25 and R26 (rescan words on the lane feed, rescan addresses on the
+search address wires, a one-word loader and a 4-bit link for the solve results), made for layouts at the outline
+and kept as patches, since no layout adopted them (R27 to R29). Their fixes stand for the day a layout adopts them. The fixes are in the
 design plan or the interface specification.
 
 Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass. The
@@ -202,3 +205,43 @@ been made.
        1.24:1), channels A to C take at most 12% of their rows, and met4 straps come every 108.56 um. Starting
        utilization falls to 38.5% against the requirement's 44%, which stays open in the pending list.
      - R09: global and detailed routing, and every sign-off check but electrical.
+   * - B-1
+     - With the link, an early start of frame in the 25 cycles between ``solve_done`` and ``dma_shift_valid``
+       cancels the send. The locked bench starts its early frame 40 cycles before the pulse, in the solve, so a
+       sender without the cancel passes every run. It fails when the start comes 5, 12, 20 or 26 cycles before the
+       pulse, with a late or a second ``dma_shift_valid``.
+     - medium
+     - A project check of its own, as the long frame has, that moves the early start over the whole send and must
+       fail on the sender without the cancel.
+     - Not made, since the link is not adopted. Listed as a weakness of the candidate in R26.
+   * - B-2
+     - The merged patch of R27 was first written against an older tree and failed to apply to the interface
+       specification.
+     - low
+     - The patch was written again from the merged candidate against the current tree, and applies.
+     - ``patch -p1 --dry-run`` on a clean checkout.
+   * - B-3
+     - With the link the pulse comes 25 cycles after ``solve_done``, and an early start in that window drops a solve
+       that has ended: ``FIT``, ``OFFSET`` and ``SHIFT`` keep the previous frame's values. The interface
+       specification says that the pulse comes when the solve ends and lists no send under abandoned frames.
+     - low
+     - The specification must give the send and its cancel before the link is adopted.
+     - Not made, since the link is not adopted.
+   * - B-4
+     - The plan and the model still give a 521-cycle rescan, a 1,152-cycle first load and parallel loading, where the
+       candidate takes 522, 1,664 and one word a cycle (76,428 cycles for test=workload against 75,892).
+     - low
+     - The plan's text and the model's constants change with the RTL, in the commit that adopts it.
+     - The frozen RTL keeps the plan's figures, and the records give the candidate's.
+   * - B-5
+     - With rescan words on the feed, the read stage's clock gate opens in rescan, and 144 flip-flops of the
+       preload and high-half stages toggle for about 520 cycles a tile with no reader.
+     - low
+     - Clock those stages in search only, with a second gate or an enable.
+     - Not made. Power only.
+   * - B-6
+     - The tile buffer's first lines explain ``keep_hierarchy`` in three lines, where an RTL file begins with one
+       sentence.
+     - low
+     - Put the attribute on the two instances in the top level with the explanation there.
+     - Not made.
