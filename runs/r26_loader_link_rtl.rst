@@ -67,7 +67,8 @@ Every output beat of the 1024 x 1024 frame equals the model's. The link leaves t
 reaches: the bench never starts a frame early during the 24-cycle send, so the send state's abandon branch and the
 sender's cancel are not covered, and line and branch coverage fall below the frozen RTL's. One new mutant survives
 there too, bit 4 of ``frames_abandoned`` held at 0 in the register ring, while the frozen RTL's survivor in the search
-schedule is no longer reported. These are listed weaknesses of the candidate. The locked bench has no case for them, so a layout that adopts
+schedule is no longer reported. A review of the candidate then built a sender without the cancel, which passed all twelve runs and failed only
+when the early start was moved into the send (design review, B-1). These are listed weaknesses of the candidate. The locked bench has no case for them, so a layout that adopts
 the link would need a project check of its own for them. The model's cycle estimate still counts a first load of 1,152 cycles.
 
 Neither change has been through the design review that an architecture change needs.
