@@ -52,6 +52,14 @@ wire-budget: $(SYNTH_DIR)/roi_reducer.v
 			--command "make wire-budget" || exit 1; \
 	done
 
+# The release floorplan's budget with each cell where the routed base puts it, next to the nets
+# that its routed wires carry across each cut.
+wire-budget-routed: $(SYNTH_DIR)/roi_reducer.v $(FLOW_RESULTS)/6_final.def
+	$(WIRE_BUDGET) --floorplan release --place-from-def --placed-def $(FLOW_RESULTS)/6_final.def \
+		--title "release floorplan as routed in run $(BASE_RUN)" --output doc/tables/wire_budget_routed.rst \
+		--command "make wire-budget-routed" > build/checks/wire_budget_routed.log 2>&1 \
+		|| { tail -5 build/checks/wire_budget_routed.log; exit 1; }
+
 wire-budget-bad: $(SYNTH_DIR)/roi_reducer.v
 	mkdir -p build/checks
 	! $(WIRE_BUDGET) --floorplan outline --map tests/cases/wire_budget/solver_across_mouth.json \
@@ -94,6 +102,8 @@ signoff-tables:
 		doc/tables/base_power.rst --run $(BASE_RUN)
 	python3 doc/tables/power_tables.py build/signoff/roi_reducer_eco/report.json build/signoff/roi_reducer_eco/ir $(HANDOFF_RESULTS_eco)/6_final.def $(TECH_LEF) \
 		doc/tables/eco_power.rst --run $(ECO_RUN)
+	mkdir -p build/checks
+	$(MAKE) --no-print-directory wire-budget-routed
 
 # PICTURES
 # The layout picture of the README is this target's layout.png of the base revision's routed DEF.
