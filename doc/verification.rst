@@ -511,7 +511,9 @@ revision's, where frame 1 of ``fit_cases`` reads ``FIT`` 0x4000 and ``OFFSET`` 0
 model expects 0x3f98 and 0x1a7. Given the base RTL in place of the second revision's, the check fails
 (``make eco-bench-differs-bad``). ``make eco-equiv-synth`` compares the second revision's synthesized netlist with
 the patched RTL. ``make eco-equiv-base-fails`` compares the base revision's netlist with the patched RTL, and passes
-only when no proof is found and the two accumulate enables are named as the points that differ.
+only when no proof is found and the two accumulate enables are named as the points that differ. It asks for the
+enables alone: at the two ``ID`` bits of the read value the checker names a gate of the read multiplexer, not the
+register, so the check does not name them.
 
 Four faults in the second revision's sign-off configuration show that its bench catches errors in the new enable
 logic. Each patches the added lines of ``eco/rtl.patch`` and must fail the bench: the live pixel judged alone, 0
@@ -530,12 +532,14 @@ mutants, second revision               the same counts as the base revision (`Mu
 model tests                            45 pass
 base ``tiles`` run on both RTLs        passes on the base RTL, fails on the second revision's at frame 1
 equivalence, second revision netlist   proved equal to the patched RTL
-equivalence, base netlist              against the patched RTL no proof (no answer, exit 2), with ``fit_enable_0``
-                                       and ``fit_enable_1`` named as the points that differ
+equivalence, base netlist              against the patched RTL not equivalent (exit 1, run after R31): four points
+                                       differ, and the suspects named are ``fit_enable_0``, ``fit_enable_1``
+                                       and ``u_register_ring.u_node._0404_``, a gate of the read multiplexer
+                                       of the two ``ID`` bits
 1024 x 1024 frame, second revision     691,056 cycles, every beat and register equal to the second revision's
-                                       model (``make eco-checks``, run after R21)
+                                       model (``make eco-checks``, in R31)
 reset check, both routed netlists      no control output unknown in 400 cycles after reset, ``scan_out`` taken
-                                       as data (``make xcheck-layout``, run after R20 and R21)
+                                       as data (``make xcheck-layout``, in R30 and R31)
 ====================================== ==========================================================================
 
 The bench rows come from ``signoff run signoff/roi_reducer.toml --only lock,design,bench`` and
@@ -553,4 +557,4 @@ alone in every frame of ``eco_reference`` and the reference pixel alone in every
 
 No run combines pixels at 0 or 65,535 with stalls, abandons or resets inside a frame, since the cases of those runs
 have none. The results above come from the RTL and the synthesized netlist. Sign-off's gate-level simulation of
-the second revision's routed netlist, all twelve runs, passed in the release run R21 (and before it in R16).
+the second revision's routed netlist, all twelve runs, passed in the release runs R31 and R21 (and before them in R16).

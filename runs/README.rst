@@ -35,6 +35,8 @@ R26   synthesis, loader and link cuts    n/a          n/a        n/a        n/a 
 R27   global route, outline, RTL cuts    +0.674       0          n/a        8,950      n/a    39,515     n/a
 R28   global route, outline, fenced map  +0.314       0          n/a        31,271     n/a    39,515     n/a
 R29   global route, outline, fitter east +0.769       0          n/a        25,888     n/a    39,515     n/a
+R30   release, base, whole sign-off      +1.408       0          +0.104     0 edges    0      46,296     493,339
+R31   release, functional ECO, sign-off  +1.408       0          +0.104     n/a        0      46,416     494,006
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -73,3 +75,7 @@ not adopt. Its cells are the synthesized count with both cuts. R26 does the same
 R27 to R29 are the three layouts at the requirement's outline in release 1.1, with the RTL of both patches: their
 overflow is the tracks over the adjusted capacity that global routing left, their setup the flow's estimate after
 the clock tree, and their cells the synthesized count.
+R30 and R31 are the two revisions of release 1.1 from ``make signoff`` on a clean checkout of commit ce73db6, with
+sign-off's figures, and take the place of R20 and R21. R30 is R22's layout judged whole; its overflow is the gcell
+edges short of tracks at the start of detailed routing. R31 was not routed globally, since the functional ECO
+routes incrementally on R30's database.
