@@ -1,13 +1,14 @@
 Design review
 =============
 
-Each row below is a fault that a review of the plan showed with a failing case. Rows DR-1 to DR-12 come from the review
-before design work began and rows R2-1 to R2-5 from the review of the revised plan. Rows A-1 to A-7 are later changes of
-the architecture, each with the case that called for it or, where none was recorded, what it costs. Rows B-1 to B-6
-come from a review of the four RTL wire cuts of R25 and R26 (rescan words on the lane feed, rescan addresses on the
-search address wires, a one-word loader and a 4-bit link for the solve results), made for layouts at the outline
-and kept as patches, since no layout adopted them (R27 to R29). Their fixes stand for the day a layout adopts them. The fixes are in the
-design plan or the interface specification.
+Each row below is a fault that a review of the plan showed with a failing case. Rows DR-1 to DR-12 come from the
+review before design work began and rows R2-1 to R2-5 from the review of the revised plan. Rows A-1 to A-7 are later
+changes of the architecture, each with the case that called for it or, where none was recorded, what it costs. Rows
+B-1 to B-6 come from a review of the four RTL wire cuts of R25 and R26 (rescan words on the lane feed, rescan
+addresses on the search address wires, a one-word loader and a 4-bit link for the solve results), made for layouts
+at the outline and kept as patches, since no layout adopted them (R27 to R29). The fixes of the other rows are in
+the design plan or the interface specification. Of B-1 to B-6 only B-2 is made; the rest wait for a layout that
+adopts the cuts.
 
 Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass. The
 sign-off coverage run gave 99.0% of lines and 97.6% of branches, and the mutant check caught 26 of 30 mutants over all

@@ -63,12 +63,14 @@ mutants caught, all / control       26/30, 17/20  26/30, 17/20  26/30, 17/20
 ``make eco-bench``: 12 runs         pass          pass          pass
 =================================== ============= ============= =============
 
-Every output beat of the 1024 x 1024 frame equals the model's. The link leaves two places that no bench run
-reaches: the bench never starts a frame early during the 24-cycle send, so the send state's abandon branch and the
-sender's cancel are not covered, and line and branch coverage fall below the frozen RTL's. One new mutant survives
-there too, bit 4 of ``frames_abandoned`` held at 0 in the register ring, while the frozen RTL's survivor in the search
-schedule is no longer reported. A review of the candidate then built a sender without the cancel, which passed all twelve runs and failed only
-when the early start was moved into the send (design review, B-1). These are listed weaknesses of the candidate. The locked bench has no case for them, so a layout that adopts
-the link would need a project check of its own for them. The model's cycle estimate still counts a first load of 1,152 cycles.
+Every output beat of the 1024 x 1024 frame equals the model's. The link leaves two places that no bench run reaches:
+the bench never starts a frame early during the 24-cycle send, so the send state's abandon branch and the sender's
+cancel are not covered, and line and branch coverage fall below the frozen RTL's. One new mutant survives there too,
+bit 4 of ``frames_abandoned`` held at 0 in the register ring, while the frozen RTL's survivor in the search schedule
+is no longer reported. A review of the candidate then built a sender without the cancel, which passed all twelve
+runs and failed only when the early start was moved into the send (design review, B-1). These are listed weaknesses
+of the candidate. The locked bench has no case for them, so a layout that adopts the link would need a project check
+of its own for them. The model's cycle estimate still counts a first load of 1,152 cycles.
 
-Neither change has been through the design review that an architecture change needs.
+A review of the four cuts of R25 and R26 against the requirements followed, with six findings (design review, B-1
+to B-6). No layout adopted the cuts, so their fixes were not made in the frozen RTL.
