@@ -303,7 +303,8 @@ the reference alone leaves the pair out, and that 1 and 65,534 count. A saturate
 fit, and the degenerate rules apply to the smaller sums. A mixed tile fits its ordinary pairs, and the two revisions
 give the same frame where no pixel at 0 or 65,535 enters the fit and different fits where one does. The last test
 builds ``eco_pair`` and checks that every frame's ``FIT`` differs from the one a shared enable for the two pixels of
-a beat would give. All 45 tests pass with ``python3 -m pytest -q -p no:cacheprovider model``. On a copy of the model
+a beat would give, and another that the ``ID`` register reads 0x524F4901 in the base and 0x524F4902 in the second
+revision. All 46 tests pass with ``python3 -m pytest -q -p no:cacheprovider model`` (CI on commit 437ddb9). On a copy of the model
 that judged the live pixel alone two of the second revision's tests failed, and on one that judged the two pixels of
 a beat together six failed.
 
@@ -529,7 +530,7 @@ coverage, second revision              99.0% of lines and 98.5% of branches, wit
                                        ``gain_fitter.sv`` covered
 mutants, second revision               the same counts as the base revision (`Mutants`_) and the same seven
                                        survivors, numbers 7, 17, 26, 30, 90, 100 and 108
-model tests                            45 pass
+model tests                            46 pass
 base ``tiles`` run on both RTLs        passes on the base RTL, fails on the second revision's at frame 1
 equivalence, second revision netlist   proved equal to the patched RTL
 equivalence, base netlist              against the patched RTL not equivalent (exit 1, run after R31): four points
