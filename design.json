@@ -12,6 +12,7 @@
     "rtl/handshake_sender.sv",
     "rtl/handshake_requester.sv",
     "rtl/ring_node.sv",
+    "rtl/identification_bit.sv",
     "rtl/ring_registers.sv",
     "rtl/register_ring.sv",
     "rtl/tile_loader.sv",

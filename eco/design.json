@@ -12,6 +12,7 @@
     "build/eco/src/rtl/handshake_sender.sv",
     "build/eco/src/rtl/handshake_requester.sv",
     "build/eco/src/rtl/ring_node.sv",
+    "build/eco/src/rtl/identification_bit.sv",
     "build/eco/src/rtl/ring_registers.sv",
     "build/eco/src/rtl/register_ring.sv",
     "build/eco/src/rtl/tile_loader.sv",

@@ -52,5 +52,5 @@
 -  localparam logic [31:0] IDENTIFICATION = 32'h524F_4901;
 +  localparam logic [31:0] IDENTIFICATION = 32'h524F_4902;
  
-   logic [4:0]  tile_count_field;
-   logic [8:0]  alpha_field;
+   logic [31:0] identification;
+ 

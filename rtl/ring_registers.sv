@@ -36,6 +36,8 @@ module ring_registers (
 
   localparam logic [31:0] IDENTIFICATION = 32'h524F_4901;
 
+  logic [31:0] identification;
+
   logic [4:0]  tile_count_field;
   logic [8:0]  alpha_field;
   logic [2:0]  seam_shift_field;
@@ -104,10 +106,19 @@ module ring_registers (
   assign alpha = (alpha_field > 9'd256) ? 9'd256 : alpha_field;
   assign seam_shift = (seam_shift_field == 3'd7) ? 3'd6 : seam_shift_field;
 
+  // IDENTIFICATION
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_identification
+    identification_bit #(
+      .VALUE (IDENTIFICATION[bit_index])
+    ) u_bit (
+      .value (identification[bit_index])
+    );
+  end
+
   // READ MULTIPLEXER
   always_comb begin
     case (read_address)
-      8'h00: read_data = IDENTIFICATION;
+      8'h00: read_data = identification;
       8'h01: read_data = {5'd0, height, 5'd0, width};
       8'h02: read_data = {27'd0, tile_count_field};
       8'h03: read_data = {5'd0, roi_x1, 5'd0, roi_x0};
