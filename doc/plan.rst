@@ -234,14 +234,15 @@ pins.
 
 Every kit cell is behind a wrapper:
 
-=============== ======================================================================= ===== ==========
-Wrapper         Function                                                                Count Cells each
-=============== ======================================================================= ===== ==========
-``sram_512x32`` port 0 of the SRAM macro, port 1 tied off                               8     3
-``clock_gate``  the kit's scan-enabled clock-gating cell, test enable from ``scan_en``  76    1
-``sync_2ff``    two-flop synchronizer with a reset value                                4     2
-``reset_sync``  asynchronous assertion, release on the clock, bypassed by ``test_mode`` 2     3
-=============== ======================================================================= ===== ==========
+====================== ======================================================================= ===== ==========
+Wrapper                Function                                                                Count Cells each
+====================== ======================================================================= ===== ==========
+``sram_512x32``        port 0 of the SRAM macro, port 1 tied off                               8     3
+``clock_gate``         the kit's scan-enabled clock-gating cell, test enable from ``scan_en``  76    1
+``sync_2ff``           two-flop synchronizer with a reset value                                4     2
+``reset_sync``         asynchronous assertion, release on the clock, bypassed by ``test_mode`` 2     3
+``identification_bit`` one bit of ``ID`` from its own tie cell, which a metal change can flip  32    1
+====================== ======================================================================= ===== ==========
 
 The clock gates are one for each macro with its capture flip-flops, one for each of the 30 lanes and one for each
 lane's shadow entry, one for the tap array, one for each buffer's read stage, one for the vector store, three in the
@@ -729,6 +730,115 @@ Crossings and resets
 The configuration and status data wait in holding registers for the synchronized acknowledge, which arrives at least
 one core period after the data settle. The constraints bound both ways to 13.333 ns without clock latency and remove
 their hold checks. The raw reset pins are bounded by one period of their own clock for the same reason.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The second revision waits on the clinical partner's approval, which comes after the base's masks are made. It is
+therefore built as a metal-only change: both revisions share every base layer, and only metal and via layers
+differ. The base carries the cells that the change needs as spares, and the ``ID`` value is drawn in metal. Release
+1.1 built the second revision as a placed ECO instead, with 140 new cells, 20 removed and 2 moved (R31).
+
+Identification
+~~~~~~~~~~~~~~
+
+Each bit of ``ID`` comes from its own ``sky130_fd_sc_hd__conb_1`` tie cell behind the ``identification_bit``
+wrapper. The bit's net is drawn from the cell's high output for a 1 and from its low output for a 0, and the other
+output stays unconnected beside it. Synthesis keeps the cells as instances and cannot fold the value into the ring's
+read select (in R31 a folded ``ID`` cost two copied cones of 33 and 11 gates). The floorplan step holds the 32 cells
+and their nets before the flow's tie repair, which would otherwise replace each by a new cell at its load, and
+checks that every cell still drives its bit from one output. A metal change flips a bit by moving its net to the
+other output of the same cell. The base reads 0x524F4901 and the second revision 0x524F4902, so bits 0 and 1 flip.
+
+The spare set
+~~~~~~~~~~~~~
+
+The set is derived from the change. Synthesis of the patched RTL maps the two new accumulate enables to the cones
+below, which end at the data inputs of the input stage's pixel registers, since those nets exist in the base. R31's
+placed ECO copied cones of 23 and 28 gates for the same enables and then needed 45 ``buf_2`` repairs, so the island
+also holds buffers for that many long nets.
+
+=============== ============= =================== ===========================================
+Cell            Change needs  Fitter island       Reason
+=============== ============= =================== ===========================================
+``nand4_1``     20            40                  twice the change
+``nor4_1``      14            28                  twice the change
+``or4_1``       7             14                  twice the change
+``nor2_1``      2             4                   twice the change
+``and2_1``      1             4                   twice the change, at least four
+``nand3_1``     1             4                   twice the change, at least four
+nine others     0             4 each              types of R31's cones: ``a22o_1``, ``a22oi_1``,
+                                                  ``a21oi_1``, ``o21ai_0``, ``nand2_1``,
+                                                  ``nor3_1``, ``and4_1``, ``inv_1``, ``mux2_1``
+``buf_2``       0             24                  repairs, with the general groups' 100
+``buf_4``       0             8                   repairs of longer nets
+``sdfrtp_1``    0             4                   two new flip-flops in the requirements' estimate
+``diode_2``     0             8                   antenna repair without new cells
+=============== ============= =================== ===========================================
+
+The change needs 45 gates. The island holds 174 cells and 44 tie cells, about 1,320 um2.
+
+Placement of spares
+~~~~~~~~~~~~~~~~~~~
+
+Spares are created after the first global placement, when the enables' places are known, and stand fixed during the
+second global placement, which places the other cells around them. The detailed placer then legalizes them with the
+rest. The scan chains are stitched before the spares exist.
+
+* Fitter island: 218 cells in a 70 um wide band of rows centred on the two enable registers. Every cell lies within
+  about 45 um of the centre, inside the 60 um around the enables that the floorplan already keeps at 55%.
+* Ring island: 44 cells in a 40 um band centred on the ring node's 32 read value registers, which the read select
+  feeds. It holds 2 to 4 of ``nand2_1``, ``nor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_0``, ``inv_1``, ``buf_2``,
+  ``mux2_1``, ``nand4_1``, ``nor4_1``, ``sdfrtp_1`` and ``diode_2``.
+* General groups: one group of 14 cells and 3 tie cells every 200 um along the middle of the west margin, channels A
+  to C and the east margin in both macro rows, and along two lines at a quarter and three quarters of the central
+  channel's height. That gives 50 groups, so that every region of the floorplan holds at least one and no cell of
+  the core is more than about 150 um from one. A group holds ``inv_2``, two ``buf_2``, ``buf_4``, ``nand2_1``,
+  ``nor2_1``, ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_0``, ``mux2_1``, ``xor2_1``, ``sdfrtp_1`` and
+  ``diode_2``, 105 um2.
+
+In all, 1,112 spare cells of about 7,420 um2, 1.5% of R30's cell area. They count in the starting utilization,
+which rises from 38.5% to about 39.2% of the core outside the macros.
+
+Ties and flip-flops
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied, and none floats. Each group and island has its own tie cells, one for every 12 tied
+pins, and every input but a flip-flop's reset and clock is on a tie cell's low output. The spares' reset pins are
+on a high output. The flow holds spare gates, tie cells and tie nets from repair, so that no buffer or resize reaches
+them.
+
+The spare flip-flops are ``sdfrtp_1``, the scan twin that every flip-flop of the layout has. Their clock pins join a
+clock net before the tree is built, so that the tree builder gives each one a leaf and a change that uses one
+touches no clock net. The fitter island's flip-flops are on the enables' own gated clock, the ring island's on
+``ring_clk`` and the general groups' on ``clk``. They are not held, because the tree builder stops on a held sink.
+Scan does not take them, so the base's eight chains keep their 1,064 or 1,065 flip-flops. A change that uses one
+stitches it into a chain of 1,064 by metal, which keeps the chains within one flip-flop of each other.
+
+Antennas
+~~~~~~~~
+
+The change's wires run on met1 to met4 within an island, well under the antenna ratio. A net that still breaks the
+rule takes a spare ``diode_2`` of its island or group, by metal. The second revision never asks the router's antenna
+repair for a new diode.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+A scripted stage on the routed and filled base database makes the second revision:
+
+* maps each gate of the patched netlist's changed cones onto the nearest free spare of the same cell, fitter island
+  first, and flips the two ``ID`` bits
+* rewires the spares from their tie nets to the cones' nets and reroutes only the changed nets, on met1 to met4
+* adds, removes, moves and resizes no cell and leaves the fill as it is, which the stage itself compares before it
+  writes its result, and sign-off's ``[frozen]`` table compares as ``base_layers``
+* mends a slew, capacitance or timing miss with spare buffers only
+
+If the change cannot close on spares, the spare plan of the base is changed, never the second revision's cells.
+
+The cone's inputs are 64 nets at the input stage's pixel registers, within the island's reach. Its depth is four
+gates, about 2 ns at ss_100C_1v60, and the path from ``buffer_select`` through the input selects to the new enable had
++3.114 ns in R31 with placed gates.
 
 Measured figures
 ----------------
