@@ -37,7 +37,9 @@ export MACRO_HALO = 5
 # The keep-out comes from the rows cut at the macros alone; the macro placer adds none.
 export MACRO_PLACE_HALO = 0 0
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_end.tcl
+# The tie repair runs in the hook above, after the identification tie cells are held.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export IO_PLACER_H = met3
@@ -63,9 +65,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.55
 # Channels A to C keep little beside the SRAMs' capture and write cells, since every net
 # between them and the central channel takes one of the mouths' scarce vertical tracks (R06).
-export CENTRAL_DENSITY ?= 58
+export CENTRAL_DENSITY ?= 57
 export CHANNEL_DENSITY ?= 12
-export MARGIN_DENSITY ?= 58
+export MARGIN_DENSITY ?= 57
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/placement.tcl
@@ -73,8 +75,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_first_end.tcl
 # The second placement keeps the rows within 60 um of the accumulate enables, where the first one
 # put them, at 48%, so that they stay under the plan's 55% (run R09 had 58.2%).
 export ECO_ROOM_REACH = 60
-export ECO_ROOM_DENSITY = 48
+export ECO_ROOM_DENSITY = 44
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_end.tcl
+# Spare cells for metal-only changes: islands at the accumulate enables and the ring node's read
+# value, and a general group every 200 um along each channel and margin (design plan, Spare cells).
+export SPARE_GROUP_PITCH = 200
 export SCAN_CHAINS = 8
 
 # The pass-through stages are fenced at the ends of the east margin and the compositor stream
@@ -105,9 +110,9 @@ export SKIP_REPORT_METRICS = 1
 # STAGE INPUTS
 # Hooks that the stock flow does not track: a change reruns the stage that reads it.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/identification.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/eco_room.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/eco_room.tcl $(FLOW_SCRIPTS)/spares.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/pdn_cuts.tcl

@@ -12,6 +12,17 @@ foreach blockage [$block getBlockages] {
 }
 utl::info FLW 940 "Released $released density blockages."
 
+# SPARE CELLS
+# The spares stood fixed through the second global placement; the legalizer may now move them.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr spares
+    }
+}
+utl::info FLW 939 "Released $spares spare cells to the legalizer."
+
 # UNIT REGIONS
 # Repair and clock buffers join no group, and the legalizer would keep them out of every region.
 set regions 0

@@ -131,9 +131,19 @@ while {[gets $netlist line] >= 0} {
     }
 }
 close $netlist
+
+# The spares are part of the base from the first placement on.
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set start_area [expr {$start_area + $spare_area}]
 set start [expr {$start_area / $outside_macros}]
 result [expr {abs($start - 0.44) <= 0.03}] start_utilization \
-    "[format %.1f [expr {100 * $start}]]% of the core outside the macros (44% +- 3), [format %.1f [expr {100 * $start_area / $free_area}]]% of the rows"
+    "[format %.1f [expr {100 * $start}]]% of the core outside the macros (44% +- 3), [format %.1f [expr {100 * $start_area / $free_area}]]% of the rows, spares [format %.0f [expr {$spare_area / $dbu / $dbu}]] um2"
 
 proc counts_as_logic {inst} {
     set master [$inst getMaster]
@@ -633,9 +643,16 @@ proc is_first_stage {inst} {
     }
     return 0
 }
+# Spare flip-flops stay out of the chains until a metal change stitches one in.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+    if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -691,7 +708,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set unchained [llength [lmap {name seen} $scan_flops {if {$seen} continue; set name}]]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-result [expr {[dict size $scan_flops] > 0 && $unchained == 0}] chains_complete "[dict size $scan_flops] scan flops, $unchained outside the chains"
+result [expr {[dict size $scan_flops] > 0 && $unchained == 0}] chains_complete "[dict size $scan_flops] scan flops, $unchained outside the chains, and $spare_flops spare flops"
 result [expr {$spread <= 1}] chains_balanced "lengths $lengths"
 result [expr {[llength $chain_faults] == 0}] chains_order "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
 
