@@ -8,7 +8,9 @@ B-1 to B-6 come from a review of the four RTL wire cuts of R25 and R26 (rescan w
 addresses on the search address wires, a one-word loader and a 4-bit link for the solve results), made for layouts
 at the outline and kept as patches, since no layout adopted them (R27 to R29). The fixes of the other rows are in
 the design plan or the interface specification. Of B-1 to B-6 only B-2 is made; the rest wait for a layout that
-adopts the cuts.
+adopts the cuts. Rows C-1 to C-4 come from a review of release 1.1 and call for a second revision made on the base's
+masks. Rows D-1 to D-7 come from a review of the plan's section on spare cells and metal-only changes by a reviewer
+who had no part in it, given only the requirements and the plan, before the base of release 1.2 was laid out.
 
 Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass. The
 sign-off coverage run gave 99.0% of lines and 97.6% of branches, and the mutant check caught 26 of 30 mutants over all
@@ -246,3 +248,87 @@ been made.
      - low
      - Put the attribute on the two instances in the top level with the explanation there.
      - Not made.
+   * - C-1
+     - Release 1.1: the ``ID`` value is a constant that synthesis folds into the ring's read select, so the second
+       revision's two changed bits cost two copied cones of 33 and 11 gates (R31), and no metal change can flip a
+       bit.
+     - high
+     - Each bit comes from its own tie cell behind ``identification_bit``, and the floorplan step holds the 32
+       cells before the tie repair. A metal change moves a bit's net to the cell's other output.
+     - The floorplan step's check that each cell drives its bit from one output, the bench's ``ID`` reads in both
+       revisions, and the second revision's equivalence check (R35).
+   * - C-2
+     - Release 1.1: the second revision's timing and slew came from 45 new ``buf_2`` repairs, and in R21 the router
+       added two antenna diodes. A change on the base's masks can use only cells that the base holds.
+     - high
+     - Spare cells in the base (design plan, Spare cells and metal-only changes), a metal-only ECO stage that maps
+       the change onto them, and a sign-off ``[frozen]`` table that keeps ``base_layers``.
+     - R35: ``frozen`` with ``base_layers``, and the goals cells_added, cells_removed, cells_moved and
+       cells_resized at 0.
+   * - C-3
+     - Release 1.1: no check judges the current density of the cells' met1 rails, and the lane rows are the
+       densest cells on them.
+     - medium
+     - A project check of every met1 rail segment between its via stacks against the technology LEF's limit at the
+       workload's power (integration notes, Power).
+     - ``make rails`` on R34 and R35, and ``make rails-bad``, which must fail.
+   * - C-4
+     - Release 1.1: the outline stays missed after seven layouts (R10 to R12, R17, R27 to R29).
+     - medium
+     - No further attempt. Release 1.2 keeps release 1.1's floorplan, and the starting utilization is restated with
+       the spares.
+     - Listed in the pending list with its best figure.
+   * - D-1
+     - The stage is said to keep the fill while it reroutes. If the layout had metal density fill on met1 to met4,
+       every rerouted wire would short to fill or break its spacing, and redrawing the fill would change the base.
+     - high
+     - None needed. The flow draws no metal fill, so the fill that ``base_layers`` compares is the filler and decap
+       cells, which the stage leaves in place.
+     - R35: ``frozen`` with ``base_layers``, ``routing`` and ``drc``.
+   * - D-2
+     - The fitter island was placed from the first global placement, but the second one starts every movable cell
+       from the die's centre. The enables could land far from their island (in R32 they ended 28 um from its
+       centre), and the island's far corner over 60 um from one of them.
+     - high
+     - The enables, the input stage's 64 pixel registers and the 32 read value registers stay fixed through the
+       second global placement, and the floorplan check measures each island cell's distance to the registers it
+       serves.
+     - The floorplan check's ``spares_fitter_island`` and ``spares_ring_island`` (R33 onwards, and in CI).
+   * - D-3
+     - Spares are matched by cell type alone. A ``nor4_1`` may drive 20.15 fF at ss_100C_1v60, about 100 um of
+       wire, and two island cells can lie 127 um apart, so a rewired ``nor4_1`` can break the slew limit. The
+       cone takes 2.3 to 2.8 ns, not about 2 ns.
+     - medium
+     - The stage maps each gate near the cells that it connects to, checks slew, capacitance and timing of every
+       changed net, and mends a miss with spare buffers only. The plan's cone delay is corrected.
+     - R35: the stage's electrical and timing report, and sign-off's ``electrical`` and ``slack``.
+   * - D-4
+     - The spare flip-flops stand outside the eight chains, so the base is not fully scanned, and a used spare would
+       need a metal stitch into a chain that may already be the longer one.
+     - medium
+     - The islands' spares exist before the chains are stitched, and the chains take their six flip-flops like
+       every other, balanced to one flip-flop with them counted. The general groups' 56 flip-flops stay out: in
+       the chains they left global routing 637 gcell edges short at the channel mouths (R33), so a change that uses
+       one stitches it in by metal and lengthens that chain by one.
+     - The floorplan check's ``chains_complete`` and ``chains_balanced``, and the scan shift check on the routed
+       layouts (R34, R35).
+   * - D-5
+     - The island's 24 ``buf_2`` and 8 ``buf_4`` fall short of R31's 45 repairs, and the change may need more,
+       since 64 taps of up to 150 um of wire land on drivers sized for the base alone.
+     - low
+     - The island holds 48 ``buf_2`` and 16 ``buf_4``, and every general group two ``buf_2`` and a ``buf_4``.
+     - R35: buffers used by the stage, against those free.
+   * - D-6
+     - At a pitch of 200 um at the same x on both central lines, the central parts of the west margin, channel B and
+       the east margin get no general group.
+     - low
+     - Central groups are placed by column and channel, at least one in each, and the floorplan check counts the
+       groups of every region.
+     - The floorplan check's ``spares_*`` items (R33 onwards, and in CI).
+   * - D-7
+     - The 850 cells of the general groups serve neither revision's function, against the requirement that every
+       cell serves the function.
+     - low
+     - Spares are the base's repair capacity for changes on frozen masks, the usual practice for a metal-only
+       change, and the plan gives their reason and cost. They are named ``spare_*`` and counted apart.
+     - The plan's cost table and R34's figures.

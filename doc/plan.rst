@@ -756,7 +756,7 @@ The spare set
 The set is derived from the change. Synthesis of the patched RTL maps the two new accumulate enables to the cones
 below, which end at the data inputs of the input stage's pixel registers, since those nets exist in the base. R31's
 placed ECO copied cones of 23 and 28 gates for the same enables and then needed 45 ``buf_2`` repairs, so the island
-also holds buffers for that many long nets.
+holds more buffers than that.
 
 =============== ============= =================== ===========================================
 Cell            Change needs  Fitter island       Reason
@@ -770,35 +770,42 @@ Cell            Change needs  Fitter island       Reason
 nine others     0             4 each              types of R31's cones: ``a22o_1``, ``a22oi_1``,
                                                   ``a21oi_1``, ``o21ai_0``, ``nand2_1``,
                                                   ``nor3_1``, ``and4_1``, ``inv_1``, ``mux2_1``
-``buf_2``       0             24                  repairs, with the general groups' 100
-``buf_4``       0             8                   repairs of longer nets
+``buf_2``       0             48                  R31's 45 repairs
+``buf_4``       0             16                  repairs of longer nets
 ``sdfrtp_1``    0             4                   two new flip-flops in the requirements' estimate
 ``diode_2``     0             8                   antenna repair without new cells
 =============== ============= =================== ===========================================
 
-The change needs 45 gates. The island holds 174 cells and 44 tie cells, about 1,320 um2.
+The change needs 45 gates. The island holds 206 cells and 46 tie cells.
+
+Spares serve no function of either revision until a change uses them. They are the base's repair capacity for
+changes on frozen masks, which is why they are kept despite the rule that every cell serves the function. They are
+named ``spare_*`` and counted apart from the design's cells.
 
 Placement of spares
 ~~~~~~~~~~~~~~~~~~~
 
-Spares are created after the first global placement, when the enables' places are known, and stand fixed during the
-second global placement, which places the other cells around them. The detailed placer then legalizes them with the
-rest. The scan chains are stitched before the spares exist.
+Spares are created after the first global placement, when the enables' places are known. They and the registers
+that the islands serve (the two enables, the input stage's 64 pixel registers and the ring node's 32 read value
+registers) stay fixed through the second global placement, which starts every other cell from the die's centre.
+The detailed placer then legalizes them with the rest.
 
-* Fitter island: 218 cells in a 70 um wide band of rows centred on the two enable registers. Every cell lies within
-  about 45 um of the centre, inside the 60 um around the enables that the floorplan already keeps at 55%.
+* Fitter island: 252 cells in a 70 um wide band of rows centred on the two enable registers.
 * Ring island: 44 cells in a 40 um band centred on the ring node's 32 read value registers, which the read select
   feeds. It holds 2 to 4 of ``nand2_1``, ``nor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_0``, ``inv_1``, ``buf_2``,
   ``mux2_1``, ``nand4_1``, ``nor4_1``, ``sdfrtp_1`` and ``diode_2``.
 * General groups: one group of 14 cells and 3 tie cells every 200 um along the middle of the west margin, channels A
-  to C and the east margin in both macro rows, and along two lines at a quarter and three quarters of the central
-  channel's height. That gives 50 groups, so that every region of the floorplan holds at least one and no cell of
-  the core is more than about 150 um from one. A group holds ``inv_2``, two ``buf_2``, ``buf_4``, ``nand2_1``,
-  ``nor2_1``, ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_0``, ``mux2_1``, ``xor2_1``, ``sdfrtp_1`` and
-  ``diode_2``, 105 um2.
+  to C and the east margin in both macro rows, and on two lines at a quarter and three quarters of the central
+  channel's height, where every macro column, channel and margin gets at least one. That gives 56 groups, at least
+  one in each of the 19 regions of the floorplan check and two to four in each. A group holds ``inv_2``, two
+  ``buf_2``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_0``, ``mux2_1``,
+  ``xor2_1``, ``sdfrtp_1`` and ``diode_2``, 105 um2.
 
-In all, 1,112 spare cells of about 7,420 um2, 1.5% of R30's cell area. They count in the starting utilization,
-which rises from 38.5% to about 39.2% of the core outside the macros.
+The floorplan check holds every fitter island cell within 60 um of both enables and every ring island cell within
+60 um of the read value registers' centre, and counts the general groups of each region.
+
+In all, 1,248 spare cells of 8,303 um2, 1.7% of R30's cell area. They count in the starting utilization, which
+rises from 38.5% to 39.2% of the core outside the macros.
 
 Ties and flip-flops
 ~~~~~~~~~~~~~~~~~~~
@@ -812,8 +819,13 @@ The spare flip-flops are ``sdfrtp_1``, the scan twin that every flip-flop of the
 clock net before the tree is built, so that the tree builder gives each one a leaf and a change that uses one
 touches no clock net. The fitter island's flip-flops are on the enables' own gated clock, the ring island's on
 ``ring_clk`` and the general groups' on ``clk``. They are not held, because the tree builder stops on a held sink.
-Scan does not take them, so the base's eight chains keep their 1,064 or 1,065 flip-flops. A change that uses one
-stitches it into a chain of 1,064 by metal, which keeps the chains within one flip-flop of each other.
+
+The islands' six flip-flops exist before the chains are stitched and are in them like every other flip-flop, so the
+eight chains hold 1,065 or 1,066 flip-flops each, and a change that uses one rewires only its data input and output.
+The general groups' 56 flip-flops stay out of the chains, with their scan pins tied low. Stitched into the chains,
+they sit in the narrow channels and margins between chain neighbours far apart, and their hops through the channel
+mouths left global routing 637 gcell edges short (R33). A change that uses one stitches it into a chain by metal,
+and that chain then holds one flip-flop more.
 
 Antennas
 ~~~~~~~~
@@ -827,18 +839,20 @@ The metal-only change
 
 A scripted stage on the routed and filled base database makes the second revision:
 
-* maps each gate of the patched netlist's changed cones onto the nearest free spare of the same cell, fitter island
-  first, and flips the two ``ID`` bits
+* maps each gate of the patched netlist's changed cones onto a free spare of the same cell, fitter island first,
+  placed near the cells that it connects to, and flips the two ``ID`` bits
 * rewires the spares from their tie nets to the cones' nets and reroutes only the changed nets, on met1 to met4
-* adds, removes, moves and resizes no cell and leaves the fill as it is, which the stage itself compares before it
-  writes its result, and sign-off's ``[frozen]`` table compares as ``base_layers``
-* mends a slew, capacitance or timing miss with spare buffers only
+* adds, removes, moves and resizes no cell and leaves the filler and decap cells as they are, which the stage
+  itself compares before it writes its result, and sign-off's ``[frozen]`` table compares as ``base_layers``. The
+  flow draws no metal fill, so no fill shape stands in the rerouted wires' way
+* checks slew, capacitance and timing of every changed net and mends a miss with spare buffers only
 
 If the change cannot close on spares, the spare plan of the base is changed, never the second revision's cells.
 
 The cone's inputs are 64 nets at the input stage's pixel registers, within the island's reach. Its depth is four
-gates, about 2 ns at ss_100C_1v60, and the path from ``buffer_select`` through the input selects to the new enable had
-+3.114 ns in R31 with placed gates.
+gates. A ``nor4_1`` level takes 1.07 to 1.5 ns at ss_100C_1v60 and may drive about 100 um of wire within its
+20.15 fF limit, so the cone takes 2.3 to 2.8 ns. The base's path to the pixel registers' data inputs leaves the
+rest of the period.
 
 Measured figures
 ----------------

@@ -1,3 +1,3 @@
+source $::env(FLOW_SCRIPTS)/spares.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/eco_room.tcl
-source $::env(FLOW_SCRIPTS)/spares.tcl

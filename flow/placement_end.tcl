@@ -13,15 +13,18 @@ foreach blockage [$block getBlockages] {
 utl::info FLW 940 "Released $released density blockages."
 
 # SPARE CELLS
-# The spares stood fixed through the second global placement; the legalizer may now move them.
-set spares 0
+# The spares and the registers that their islands serve stood fixed through the second global
+# placement; the legalizer may now move them.
+set released 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match spare_* $name] || [regexp {^u_gain_fitter\.(fit_enable_[01]|(live|reference)_pixel_[01]\[)} $name]
+        || [regexp {^u_register_ring\.u_node\.read_value\[} $name]} {
         $inst setPlacementStatus PLACED
-        incr spares
+        incr released
     }
 }
-utl::info FLW 939 "Released $spares spare cells to the legalizer."
+utl::info FLW 939 "Released $released spare cells and island registers to the legalizer."
 
 # UNIT REGIONS
 # Repair and clock buffers join no group, and the legalizer would keep them out of every region.

@@ -109,7 +109,7 @@ set span [expr {max([$die dx], [$die dy])}]
 set domain_of {}
 set flops {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]]} {
+    if {![regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]] || [[$inst findITerm SCD] getNet] ne "NULL"} {
         continue
     }
     set port [clock_port $inst]

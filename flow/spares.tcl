@@ -10,7 +10,7 @@ set core [$block getCoreArea]
 set fitter_set {
     nand4_1 40 nor4_1 28 or4_1 14 nor2_1 4 and2_1 4 nand3_1 4
     a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 4 nor3_1 4 and4_1 4 inv_1 4 mux2_1 4
-    buf_2 24 buf_4 8 sdfrtp_1 4 diode_2 8
+    buf_2 48 buf_4 16 sdfrtp_1 4 diode_2 8
 }
 set ring_set {
     nand2_1 4 nor2_1 4 a22oi_1 4 a21oi_1 2 o21ai_0 2 inv_1 4 buf_2 4 mux2_1 4 nand4_1 2 nor4_1 2
@@ -21,6 +21,7 @@ set general_set {
     xor2_1 1 sdfrtp_1 1 diode_2 1
 }
 set ::spare_tie_loads 12
+set ::spare_scan_enable [[$block findBTerm scan_en] getNet]
 set pitch [expr {round($::env(SPARE_GROUP_PITCH) * $dbu)}]
 
 # ROWS
@@ -70,9 +71,12 @@ proc pack {cells center_x center_y width} {
 # GROUP
 # The cells of one set, their tie cells and tie nets. Every input is on a tie cell's low output
 # but a flop's reset, which is on its high output, and its clock, which joins the given clock
-# net, so that the tree builder gives the flop a leaf. Spare gates and tie nets are held from
-# repair; the flops stay free, since the tree builder stops on a held sink.
-proc spare_group {group cell_set clock_net center_x center_y width} {
+# net so that the tree builder gives the flop a leaf. The islands' flops leave their scan pins
+# to the chains, which take them like every other flop. The general groups' flops stay out of
+# the chains: stitched, their hops crossed the channel mouths, and global routing was left 637
+# gcell edges short (R33). Spare gates and tie nets are held from repair; the flops stay free,
+# since the tree builder stops on a held sink.
+proc spare_group {group cell_set clock_net scan center_x center_y width} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set tie_loads $::spare_tie_loads
@@ -99,6 +103,13 @@ proc spare_group {group cell_set clock_net center_x center_y width} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "CLK"} {
                 $iterm connect $clock_net
+                continue
+            }
+            if {$pin eq "SCE" && $scan} {
+                $iterm connect $::spare_scan_enable
+                continue
+            }
+            if {$pin eq "SCD" && $scan} {
                 continue
             }
             if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -164,15 +175,26 @@ proc center_of {insts} {
     return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
+# ANCHORS
+# The registers that an island serves stay where the first placement put them until the second
+# global placement is done, which would otherwise start them again from the die's centre.
+proc hold_anchors {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # FITTER ISLAND
-# Centred on the two accumulate enables, on their own gated clock.
+# Centred on the two accumulate enables, on their own gated clock. The input stage's pixel
+# registers, whose data inputs the change reads, are held with them.
 set enables [named_insts {^u_gain_fitter\.fit_enable_[01]}]
 if {[llength $enables] != 2} {
     utl::error FLW 964 "Found [llength $enables] of the two accumulate enable registers."
 }
 set fitter_clock [[[lindex $enables 0] findITerm CLK] getNet]
 lassign [center_of $enables] x y
-set placed [spare_group fitter $fitter_set $fitter_clock $x $y [expr {70 * $dbu}]]
+set placed [spare_group fitter $fitter_set $fitter_clock 1 $x $y [expr {70 * $dbu}]]
+hold_anchors [concat $enables [named_insts {^u_gain_fitter\.(live|reference)_pixel_[01]\[}]]
 utl::info FLW 965 [format "Placed %d fitter spares at (%.1f, %.1f) um." $placed [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
 # RING ISLAND
@@ -183,12 +205,14 @@ if {[llength $read_value] != 32} {
 }
 set ring_clock [[[lindex $read_value 0] findITerm CLK] getNet]
 lassign [center_of $read_value] x y
-set placed [spare_group ring $ring_set $ring_clock $x $y [expr {40 * $dbu}]]
+set placed [spare_group ring $ring_set $ring_clock 1 $x $y [expr {40 * $dbu}]]
+hold_anchors $read_value
 utl::info FLW 967 [format "Placed %d ring spares at (%.1f, %.1f) um." $placed [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
 # GENERAL GROUPS
 # One group every pitch along the middle of each margin and channel, in both macro rows, and
-# along two lines of the central channel.
+# along two lines of the central channel, where every column and channel gets at least one, so
+# that each region of the floorplan holds a group.
 set south_row {}
 set central_north [$core yMax]
 foreach inst [$block getInsts] {
@@ -218,19 +242,21 @@ foreach {west east} $edges {
         set step [expr {($north - $south) / $count}]
         for {set index 0} {$index < $count} {incr index} {
             set y [expr {$south + $step / 2 + $index * $step}]
-            incr cells [spare_group g$groups $general_set $clock_net $x $y [expr {20 * $dbu}]]
+            incr cells [spare_group g$groups $general_set $clock_net 0 $x $y [expr {20 * $dbu}]]
             incr groups
         }
     }
 }
-set count [expr {max(1, round(double([$core xMax] - [$core xMin]) / $pitch))}]
-set step [expr {([$core xMax] - [$core xMin]) / $count}]
 foreach fraction {0.25 0.75} {
     set y [expr {round($central_south + $fraction * ($central_north - $central_south))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set x [expr {[$core xMin] + $step / 2 + $index * $step}]
-        incr cells [spare_group g$groups $general_set $clock_net $x $y [expr {20 * $dbu}]]
-        incr groups
+    foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+        set count [expr {max(1, round(double($east - $west) / $pitch))}]
+        set step [expr {($east - $west) / $count}]
+        for {set index 0} {$index < $count} {incr index} {
+            set x [expr {$west + $step / 2 + $index * $step}]
+            incr cells [spare_group g$groups $general_set $clock_net 0 $x $y [expr {20 * $dbu}]]
+            incr groups
+        }
     }
 }
 utl::info FLW 968 "Placed $groups general spare groups of $cells cells."

@@ -213,6 +213,75 @@ foreach region [lsort [dict keys $regions]] {
     result [expr {$density <= 0.60}] density_$region "[format %.1f [expr {100 * $density}]]% (limit 60%)"
 }
 
+# GENERAL SPARES
+# Every region holds at least one general group of spares for later metal changes.
+set spare_groups {}
+foreach region [dict keys $regions] {
+    dict set spare_groups $region {}
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {region rect} $regions {
+        if {$x >= [lindex $rect 0] && $x < [lindex $rect 2] && $y >= [lindex $rect 1] && $y < [lindex $rect 3]} {
+            dict lappend spare_groups $region $group
+            break
+        }
+    }
+}
+foreach region [lsort [dict keys $regions]] {
+    set groups [llength [lsort -unique [dict get $spare_groups $region]]]
+    result [expr {$groups > 0}] spares_$region "$groups general spare groups"
+}
+
+# SPARE ISLANDS
+# Each island cell lies within 60 um of the registers that it serves: every cell of the fitter
+# island from both accumulate enables, and every cell of the ring island from the centre of the
+# ring node's read value registers, which the read select feeds.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc island_reach {island anchors} {
+    set farthest -1.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_${island}_* [$inst getName]]} {
+            continue
+        }
+        lassign [centre_of $inst] x y
+        foreach anchor $anchors {
+            lassign $anchor anchor_x anchor_y
+            set farthest [expr {max($farthest, hypot($x - $anchor_x, $y - $anchor_y))}]
+        }
+    }
+    return $farthest
+}
+set fitter_anchors {}
+set read_value {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_gain_fitter\.fit_enable_[01]} $name]} {
+        lappend fitter_anchors [centre_of $inst]
+    } elseif {[regexp {^u_register_ring\.u_node\.read_value\[} $name]} {
+        lappend read_value [centre_of $inst]
+    }
+}
+set reach [island_reach fitter $fitter_anchors]
+result [expr {[llength $fitter_anchors] == 2 && $reach >= 0 && $reach <= 60 * $dbu}] spares_fitter_island \
+    "farthest cell [um $reach] um from an accumulate enable (limit 60 um), [llength $fitter_anchors] enables"
+set ring_centre [list 0 0]
+if {[llength $read_value] > 0} {
+    set ring_centre [list [expr {[tcl::mathop::+ {*}[lmap point $read_value {lindex $point 0}]] / [llength $read_value]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $read_value {lindex $point 1}]] / [llength $read_value]}]]
+}
+set reach [island_reach ring [list $ring_centre]]
+result [expr {[llength $read_value] == 32 && $reach >= 0 && $reach <= 60 * $dbu}] spares_ring_island \
+    "farthest cell [um $reach] um from the read value's centre (limit 60 um), [llength $read_value] registers"
+
 # ECO ROOM
 # The pending change rewrites the fitter's two accumulate enables, so the rows within 60 um of
 # those registers keep to 55%.
@@ -643,14 +712,14 @@ proc is_first_stage {inst} {
     }
     return 0
 }
-# Spare flip-flops stay out of the chains until a metal change stitches one in.
+# The general groups' spare flops stay out of the chains; the islands' flops are in them.
 set scan_flops {}
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^spare_g[0-9]+_} [$inst getName]]} {
         incr spare_flops
     } else {
         dict set scan_flops [$inst getName] 0
@@ -708,7 +777,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set unchained [llength [lmap {name seen} $scan_flops {if {$seen} continue; set name}]]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-result [expr {[dict size $scan_flops] > 0 && $unchained == 0}] chains_complete "[dict size $scan_flops] scan flops, $unchained outside the chains, and $spare_flops spare flops"
+result [expr {[dict size $scan_flops] > 0 && $unchained == 0}] chains_complete "[dict size $scan_flops] scan flops, $unchained outside the chains, and $spare_flops spare flops of the general groups left out"
 result [expr {$spread <= 1}] chains_balanced "lengths $lengths"
 result [expr {[llength $chain_faults] == 0}] chains_order "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
 
