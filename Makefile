@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad clean
+.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad rails rails-power rails-table rails-bad clean
 
 # MODEL AND VECTORS
 model-test:
@@ -66,6 +66,50 @@ wire-budget-bad: $(SYNTH_DIR)/roi_reducer.v
 		--output build/checks/wire_budget_bad.rst 2> build/checks/wire_budget_bad.log
 	grep "unit solver lies across channel C, north mouth" build/checks/wire_budget_bad.log
 
+# RAIL CURRENT
+# Current in every met1 rail segment between its via stacks to the met4 straps, from the
+# per-instance power of sign-off's power check and from the static IR solution of the same run,
+# against the technology LEF's met1 limit. The check reads the routed DEF as it stands and never
+# makes it, and stops where the power run judged another DEF or the IR solution has another grid.
+# After a whole sign-off run, make rails-table RAIL_SIGNOFF=build/signoff/roi_reducer takes that
+# run's power and IR solution instead of a run of its own.
+RAIL_SIGNOFF ?= build/signoff/rails
+RAIL_DEF ?= $(FLOW_RESULTS)/6_final.def
+RAIL_RUN ?= $(BASE_RUN)
+RAIL_TABLE ?= doc/tables/base_rail_current.rst
+RAIL_CHECK = python3 tests/rails/check_rail_current.py
+
+rails: rails-power
+	$(MAKE) --no-print-directory rails-table
+
+rails-power:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(RAIL_SIGNOFF) -j $(CHECK_THREADS)
+
+rails-table:
+	$(RAIL_CHECK) $(RAIL_DEF) $(TECH_LEF) $(CELL_LEF) $(RAIL_SIGNOFF)/power/instances.tsv \
+		--macro-lef $(SRAM_LEF) --report $(RAIL_SIGNOFF)/report.json --ir-dir $(RAIL_SIGNOFF)/ir \
+		--output $(RAIL_TABLE) --command "make rails" --source "the routed layout of run $(RAIL_RUN)"
+
+# Four buf_8 near one via stack of a VDD rail whose stacks lie 156 um apart must fail by the
+# model. At a tenth of that power the model passes, and an IR solution in which 1.5 mA more flows
+# along the rail from its west stack to its east one must fail by the solution alone.
+RAIL_CHECKS ?= build/checks
+RAIL_BAD = $(RAIL_CHECK) tests/cases/rails/overloaded.def $(TECH_LEF) $(CELL_LEF)
+
+rails-bad:
+	mkdir -p $(RAIL_CHECKS)
+	$(RAIL_BAD) tests/cases/rails/overloaded_power.tsv --volts 1.80 --output $(RAIL_CHECKS)/rail_current_bad.rst \
+		> $(RAIL_CHECKS)/rail_current_bad.log 2>&1; \
+		test $$? = 1 || { cat $(RAIL_CHECKS)/rail_current_bad.log; exit 1; }
+	grep "RAIL_CURRENT FAIL VDD rail at y 8.16 um, x 20.00 to 176.00 um, peak at the west stack: .* by model" \
+		$(RAIL_CHECKS)/rail_current_bad.log
+	$(RAIL_BAD) tests/cases/rails/strap_to_strap_power.tsv --volts 1.80 --ir-dir tests/cases/rails/strap_to_strap_ir \
+		--output $(RAIL_CHECKS)/rail_current_bad_ir.rst > $(RAIL_CHECKS)/rail_current_bad_ir.log 2>&1; \
+		test $$? = 1 || { cat $(RAIL_CHECKS)/rail_current_bad_ir.log; exit 1; }
+	grep "RAIL_CURRENT FAIL VDD rail at y 8.16 um, x 20.00 to 176.00 um, peak in the edge .* by IR solution" \
+		$(RAIL_CHECKS)/rail_current_bad_ir.log
+	! grep "RAIL_CURRENT FAIL .* by model" $(RAIL_CHECKS)/rail_current_bad_ir.log
+
 # SIGN-OFF
 # Both revisions from a clean checkout, outside CI. The base goes to GDS, and a first sign-off run
 # extracts it for the slew ECO, whose verdict is not used: the ECO repairs what is over the limit
@@ -114,7 +158,7 @@ pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
 		openroad -exit -no_init -no_splash flow/pictures.tcl > $(PICTURE_DIR)/log.txt 2>&1 || { tail -5 $(PICTURE_DIR)/log.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad
+ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad rails-bad
 
 clean:
 	rm -rf build/*
