@@ -80,6 +80,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_end.tcl
 # Spare cells for metal-only changes: islands at the accumulate enables and the ring node's read
 # value, and a general group every 200 um along each channel and margin (design plan, Spare cells).
 export SPARE_GROUP_PITCH = 200
+# Room for the buffers beside the reference pixels' drivers: a square of this side in um, held
+# to this density in percent during the second global placement.
+export SPARE_REFERENCE_ROOM = 60
+export SPARE_REFERENCE_DENSITY = 45
 export SCAN_CHAINS = 8
 
 # The pass-through stages are fenced at the ends of the east margin and the compositor stream
@@ -112,7 +116,7 @@ export SKIP_REPORT_METRICS = 1
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/identification.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/eco_room.tcl $(FLOW_SCRIPTS)/spares.tcl
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/eco_room.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/spare_cells.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_SCRIPTS)/pdn_cuts.tcl

@@ -26,6 +26,35 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 939 "Released $released spare cells and island registers to the legalizer."
 
+source $::env(FLOW_SCRIPTS)/spare_cells.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# REFERENCE BUFFERS
+# The reference pixel registers' data inputs come from weak gates about 150 um east of the
+# enables, whose nets can't take another load that far away. Buffers beside those gates let a
+# change split such a net at its driver. They are placed at the gates' final places and left to
+# the legalizer, since held through the second global placement they pushed the channel B
+# mouth's cells aside and global routing fell 518 gcell edges short (R34).
+set reference_drivers {}
+foreach register [named_insts {^u_gain_fitter\.reference_pixel_[01]\[}] {
+    foreach iterm [[[$register findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend reference_drivers [$iterm getInst]
+        }
+    }
+}
+if {[llength $reference_drivers] != 32} {
+    utl::error FLW 969 "Found [llength $reference_drivers] of the 32 drivers of the reference pixel registers."
+}
+lassign [center_of $reference_drivers] x y
+set fitter_clock [[[lindex [named_insts {^u_gain_fitter\.fit_enable_0}] 0] findITerm CLK] getNet]
+set placed [spare_group reference {buf_2 48 buf_4 16} $fitter_clock 0 $x $y [expr {60 * $dbu}]]
+foreach inst [named_insts {^spare_reference_}] {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+utl::info FLW 970 [format "Placed %d reference buffer spares at (%.1f, %.1f) um." $placed [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
 # UNIT REGIONS
 # Repair and clock buffers join no group, and the legalizer would keep them out of every region.
 set regions 0

@@ -273,6 +273,25 @@ foreach inst [$block getInsts] {
 set reach [island_reach fitter $fitter_anchors]
 result [expr {[llength $fitter_anchors] == 2 && $reach >= 0 && $reach <= 60 * $dbu}] spares_fitter_island \
     "farthest cell [um $reach] um from an accumulate enable (limit 60 um), [llength $fitter_anchors] enables"
+set reference_drivers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_gain_fitter\.reference_pixel_[01]\[} [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend reference_drivers [centre_of [$iterm getInst]]
+        }
+    }
+}
+set reference_centre [list 0 0]
+if {[llength $reference_drivers] > 0} {
+    set reference_centre [list [expr {[tcl::mathop::+ {*}[lmap point $reference_drivers {lindex $point 0}]] / [llength $reference_drivers]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $reference_drivers {lindex $point 1}]] / [llength $reference_drivers]}]]
+}
+set reach [island_reach reference [list $reference_centre]]
+result [expr {[llength $reference_drivers] == 32 && $reach >= 0 && $reach <= 60 * $dbu}] spares_reference_island \
+    "farthest cell [um $reach] um from the centre of the reference pixels' drivers (limit 60 um), [llength $reference_drivers] drivers"
 set ring_centre [list 0 0]
 if {[llength $read_value] > 0} {
     set ring_centre [list [expr {[tcl::mathop::+ {*}[lmap point $read_value {lindex $point 0}]] / [llength $read_value]}] \
