@@ -2,10 +2,11 @@ ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco/flow
 ECO_THREADS ?= 4
 ECO_NETLIST ?= build/eco/synth/roi_reducer.v
-# Accumulate enables, and the ring node's read value bits that the ID changes
-ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1 \
-	u_register_ring.u_node.read_value[0] u_register_ring.u_node.read_value[1]
-ECO_SETUP_MARGIN = 0.6
+# The accumulate enables. The identification changes on its tie cells alone.
+ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1
+ECO_SPARE_ISLANDS = fitter reference
+ECO_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_CUT_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 ECO_WORK = $(abspath $(ECO_BUILD))
 ECO_RESULTS = $(ECO_WORK)/results/sky130hd/roi_reducer/base
 ECO_LOGS = $(ECO_WORK)/logs/sky130hd/roi_reducer/base
@@ -30,7 +31,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(ECO_RESULTS)/1_2_yosys.v \
 	SRAM_VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-flow eco-checks eco-equiv eco-signoff
+.PHONY: eco-flow eco-metal-bad eco-checks eco-equiv eco-signoff
 
 # STARTING POINT
 # The base layout's routed and filled database is copied and never written; the patched netlist
@@ -52,28 +53,48 @@ $(ECO_RESULTS)/%.sdc: $(ECO_BASE_RESULTS)/%.sdc
 	cp $< $@
 	chmod u+w $@
 
-$(ECO_REPORTS)/scan_chains_base.txt: $(ECO_BASE_REPORTS)/scan_chains.txt
+# A metal-only change leaves the scan chains as they are.
+$(ECO_SCAN_RECORD): $(ECO_BASE_REPORTS)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 	chmod u+w $@
 
 # ECO
-# New cells, rewired registers and swept gates, placed and routed on the copy; the run's log
-# keeps the summary lines that start with ECO.
-$(ECO_RESULTS)/5_3_fillcell.odb $(ECO_SCAN_RECORD) &: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v \
-		$(ECO_REPORTS)/scan_chains_base.txt flow/eco_functional.tcl $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
-	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_DATABASE=$< ECO_OUTPUT=$(ECO_RESULTS)/5_3_fillcell.odb ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
-	ECO_REGISTERS="$(ECO_REGISTERS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SCAN_RECORD=$(ECO_REPORTS)/scan_chains_base.txt ECO_SCAN_RECORD_OUT=$(ECO_SCAN_RECORD) \
+# Spare gates, rewired tie cells and rerouted nets on the copy, with every cell, fill included,
+# where the base has it. The run's log keeps the summary lines that start with ECO.
+ECO_STAGE_LOG = $(ECO_LOGS)/5_4_eco_metal.log
+ECO_STAGE = ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
+	ECO_REGISTERS="$(ECO_REGISTERS)" ECO_SPARE_ISLANDS="$(ECO_SPARE_ISLANDS)" \
 	ECO_SLOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIB)" \
 	ECO_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIB)" \
 	ECO_SDC=$(FUNC_SDC) FLOW_TEST_PINS_FREE=1 ECO_REPORTS=$(ECO_REPORTS) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=$(CURDIR)/flow \
-	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	laypnr -exit -no_init -threads $(ECO_THREADS) flow/eco_functional.tcl > $(ECO_LOGS)/5_4_eco_functional.log 2>&1 \
-		|| { rm -f $(ECO_RESULTS)/5_3_fillcell.odb; tail -20 $(ECO_LOGS)/5_4_eco_functional.log; exit 1; }
-	grep -E '^ECO ' $(ECO_LOGS)/5_4_eco_functional.log
+	ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=$(CURDIR)/flow
+ECO_METAL = laypnr -exit -no_init -threads $(ECO_THREADS) flow/eco_metal.tcl
+
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v \
+		flow/eco_metal.tcl flow/route_setup.tcl $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_DATABASE=$< ECO_OUTPUT=$@ $(ECO_STAGE) $(ECO_METAL) > $(ECO_STAGE_LOG) 2>&1 \
+		|| { rm -f $@; tail -20 $(ECO_STAGE_LOG); exit 1; }
+	grep -E '^ECO ' $(ECO_STAGE_LOG)
+
+# Without the islands the general groups hold no and2_1 or or4_1, so the stage must stop on a
+# missing spare and write nothing. With a spare moved by one site before its instance check, the
+# stage must stop there.
+eco-metal-bad: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+	mkdir -p $(ECO_WORK)/bad
+	! ECO_DATABASE=$< ECO_OUTPUT=$(ECO_WORK)/bad/5_3_fillcell.odb $(ECO_STAGE) ECO_SPARE_ISLANDS=none $(ECO_METAL) \
+		> $(ECO_WORK)/bad/eco_metal.log 2>&1
+	grep 'FLW-1211.*No free spare sky130_fd_sc_hd__' $(ECO_WORK)/bad/eco_metal.log
+	test ! -e $(ECO_WORK)/bad/5_3_fillcell.odb
+	mkdir -p $(ECO_WORK)/moved
+	sed '/^# INSTANCE CHECK$$/r tests/cases/eco_metal_moved_cell.tcl' flow/eco_metal.tcl > $(ECO_WORK)/moved/eco_metal.tcl
+	grep -q spare_g0_000_inv_2 $(ECO_WORK)/moved/eco_metal.tcl
+	! ECO_DATABASE=$< ECO_OUTPUT=$(ECO_WORK)/moved/5_3_fillcell.odb $(ECO_STAGE) \
+		laypnr -exit -no_init -threads $(ECO_THREADS) $(ECO_WORK)/moved/eco_metal.tcl > $(ECO_WORK)/moved/eco_metal.log 2>&1
+	grep 'FLW-1229.*Instances differ from the base: spare_g0_000_inv_2' $(ECO_WORK)/moved/eco_metal.log
+	test ! -e $(ECO_WORK)/moved/5_3_fillcell.odb
 
 # FINAL VIEWS
 # The flow's own last stages, called stage by stage so that none of the earlier ones is made
