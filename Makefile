@@ -125,9 +125,14 @@ signoff-base: vectors flow-final
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) --no-print-directory checks xcheck CHECK_DEF=$(FLOW_RESULTS)/6_final.def
 	python3 tests/fit_enables/check_fit_enables.py $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer
 
-signoff-eco: eco-vectors eco-flow eco-checks eco-equiv
+# The second revision is a metal-only change on the base's routed database, and the stage must
+# stop on a database without the fitter island's spares.
+signoff-eco: eco-vectors eco-flow eco-metal-bad eco-checks eco-equiv
 	signoff run signoff/roi_reducer_eco.toml --record
+	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer_eco RAIL_DEF=$(ECO_DEF) \
+		RAIL_RUN=$(ECO_RUN) RAIL_TABLE=doc/tables/eco_rail_current.rst
 
 handoff-all:
 	$(MAKE) --no-print-directory handoff-base handoff-eco handoff-check-base handoff-check-eco handoff-check-bad doc-tables
@@ -136,8 +141,8 @@ handoff-all:
 # Slack by mode and corner, IR drop by net, the met5 strap currents and the highest via4 current
 # of each revision, from its sign-off report and IR results, for the integration notes. BASE_RUN
 # and ECO_RUN name the runs in runs/ that they belong to.
-BASE_RUN ?= R30
-ECO_RUN ?= R31
+BASE_RUN ?= R35
+ECO_RUN ?= R36
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 signoff-tables:
 	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer/report.json doc/tables/base_signoff.rst --run $(BASE_RUN)

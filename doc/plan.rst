@@ -791,6 +791,12 @@ registers) stay fixed through the second global placement, which starts every ot
 The detailed placer then legalizes them with the rest.
 
 * Fitter island: 252 cells in a 70 um wide band of rows centred on the two enable registers.
+* Reference buffers: 48 ``buf_2``, 16 ``buf_4`` and 6 tie cells in a 60 um band centred on the 32 gates that drive
+  the reference pixel registers' data inputs. These are weak gates (13 of them ``o21ai_0``) about 150 um east of
+  the enables, and a tap at the fitter island breaks their slew limit, so the change splits such a net with a buffer
+  beside its driver. Held through the second global placement, these buffers pushed cells out of channel B's south
+  mouth and global routing fell short (R34). They are therefore placed after it, at the drivers' final places, into
+  room that a 45% blockage keeps there during that placement, and the legalizer fits them in.
 * Ring island: 44 cells in a 40 um band centred on the ring node's 32 read value registers, which the read select
   feeds. It holds 2 to 4 of ``nand2_1``, ``nor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_0``, ``inv_1``, ``buf_2``,
   ``mux2_1``, ``nand4_1``, ``nor4_1``, ``sdfrtp_1`` and ``diode_2``.
@@ -801,11 +807,12 @@ The detailed placer then legalizes them with the rest.
   ``buf_2``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_0``, ``mux2_1``,
   ``xor2_1``, ``sdfrtp_1`` and ``diode_2``, 105 um2.
 
-The floorplan check holds every fitter island cell within 60 um of both enables and every ring island cell within
-60 um of the read value registers' centre, and counts the general groups of each region.
+The floorplan check holds every fitter island cell within 60 um of both enables, every reference buffer within 60 um
+of its drivers' centre and every ring island cell within 60 um of the read value registers' centre, and counts the
+general groups of each region.
 
-In all, 1,248 spare cells of 8,303 um2, 1.7% of R30's cell area. They count in the starting utilization, which
-rises from 38.5% to 39.2% of the core outside the macros.
+In all, 1,318 spare cells of 8,686 um2, 1.8% of R30's cell area. They count in the starting utilization, which
+rises from 38.5% to 39.3% of the core outside the macros.
 
 Ties and flip-flops
 ~~~~~~~~~~~~~~~~~~~
@@ -845,7 +852,8 @@ A scripted stage on the routed and filled base database makes the second revisio
 * adds, removes, moves and resizes no cell and leaves the filler and decap cells as they are, which the stage
   itself compares before it writes its result, and sign-off's ``[frozen]`` table compares as ``base_layers``. The
   flow draws no metal fill, so no fill shape stands in the rerouted wires' way
-* checks slew, capacitance and timing of every changed net and mends a miss with spare buffers only
+* checks slew, capacitance and timing of every changed net and mends a miss with spare buffers only, the reference
+  buffers first for the reference pixels' nets
 
 If the change cannot close on spares, the spare plan of the base is changed, never the second revision's cells.
 
