@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad rails rails-power rails-table rails-bad clean
+.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -152,7 +152,14 @@ signoff-tables:
 	python3 doc/tables/power_tables.py build/signoff/roi_reducer_eco/report.json build/signoff/roi_reducer_eco/ir $(HANDOFF_RESULTS_eco)/6_final.def $(TECH_LEF) \
 		doc/tables/eco_power.rst --run $(ECO_RUN)
 	mkdir -p build/checks
-	$(MAKE) --no-print-directory wire-budget-routed
+	$(MAKE) --no-print-directory wire-budget-routed mask-layers
+
+# Mask layers that the two revisions' GDS share or differ in, for the integration notes. The GDS
+# files are read as they stand and never made here.
+mask-layers:
+	test -e $(FINAL_GDS) -a -e $(ECO_GDS)
+	python3 doc/tables/mask_layers.py $(FINAL_GDS) $(ECO_GDS) --output doc/tables/mask_layers.rst \
+		--title "Runs $(BASE_RUN) and $(ECO_RUN)" --command "make mask-layers"
 
 # PICTURES
 # The layout picture of the README is this target's layout.png of the base revision's routed DEF.
