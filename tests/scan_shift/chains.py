@@ -1,5 +1,6 @@
 import argparse
 import pathlib
+import re
 import sys
 from collections import Counter
 
@@ -46,7 +47,11 @@ for chain in range(arguments.chains):
     for port, kind in ((f"scan_in[{chain}]", netlist.inputs), (f"scan_out[{chain}]", netlist.outputs)):
         if port not in kind:
             sys.exit(f"{arguments.netlist}: no port {port}")
-scan_flops = sorted(name for name, cell in netlist.cells.items() if gates.SCAN_FLOP.match(cell))
+# The general groups' spare flops stay out of the chains until a metal change stitches one in.
+spare_flops = sorted(name for name, cell in netlist.cells.items()
+                     if gates.SCAN_FLOP.match(cell) and re.match(r"spare_g\d+_", name))
+scan_flops = sorted(name for name, cell in netlist.cells.items()
+                    if gates.SCAN_FLOP.match(cell) and name not in spare_flops)
 
 # TRACE
 # Each scan input must reach exactly one scan data pin, each flop's Q the next one, and the last
@@ -106,7 +111,11 @@ for chain in range(arguments.chains):
 
 # COVERAGE
 unchained = [name for name in scan_flops if not placed[name]]
-lines.append(f"scan flops in the netlist {len(scan_flops)}, in chains {sum(placed.values())}, recorded {sum(expected)}")
+lines.append(f"scan flops in the netlist {len(scan_flops)}, in chains {sum(placed.values())}, recorded {sum(expected)}, "
+             f"and {len(spare_flops)} spare flops of the general groups left out")
+for name in spare_flops:
+    if placed[name]:
+        fail(f"the spare flop {name} is in a chain")
 if unchained:
     fail(f"{len(unchained)} scan flops in no chain, the first {unchained[0]}")
 if sum(expected) != len(scan_flops):
