@@ -141,8 +141,8 @@ handoff-all:
 # Slack by mode and corner, IR drop by net, the met5 strap currents and the highest via4 current
 # of each revision, from its sign-off report and IR results, for the integration notes. BASE_RUN
 # and ECO_RUN name the runs in runs/ that they belong to.
-BASE_RUN ?= R35
-ECO_RUN ?= R36
+BASE_RUN ?= R36
+ECO_RUN ?= R37
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 signoff-tables:
 	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer/report.json doc/tables/base_signoff.rst --run $(BASE_RUN)

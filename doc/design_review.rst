@@ -256,14 +256,14 @@ been made.
      - Each bit comes from its own tie cell behind ``identification_bit``, and the floorplan step holds the 32
        cells before the tie repair. A metal change moves a bit's net to the cell's other output.
      - The floorplan step's check that each cell drives its bit from one output, the bench's ``ID`` reads in both
-       revisions, and the second revision's equivalence check (R36).
+       revisions, and the second revision's equivalence check (R37).
    * - C-2
      - Release 1.1: the second revision's timing and slew came from 45 new ``buf_2`` repairs, and in R21 the router
        added two antenna diodes. A change on the base's masks can use only cells that the base holds.
      - high
      - Spare cells in the base (design plan, Spare cells and metal-only changes), a metal-only ECO stage that maps
        the change onto them, and a sign-off ``[frozen]`` table that keeps ``base_layers``.
-     - R36: ``frozen`` with ``base_layers``, and the goals cells_added, cells_removed, cells_moved and
+     - R37: ``frozen`` with ``base_layers``, and the goals cells_added, cells_removed, cells_moved and
        cells_resized at 0.
    * - C-3
      - Release 1.1: no check judges the current density of the cells' met1 rails, and the lane rows are the
@@ -271,7 +271,7 @@ been made.
      - medium
      - A project check of every met1 rail segment between its via stacks against the technology LEF's limit at the
        workload's power (integration notes, Power).
-     - ``make rails`` on R35 and R36, and ``make rails-bad``, which must fail.
+     - ``make rails`` on R36 and R37, and ``make rails-bad``, which must fail.
    * - C-4
      - Release 1.1: the outline stays missed after seven layouts (R10 to R12, R17, R27 to R29).
      - medium
@@ -284,7 +284,7 @@ been made.
      - high
      - None needed. The flow draws no metal fill, so the fill that ``base_layers`` compares is the filler and decap
        cells, which the stage leaves in place.
-     - R36: ``frozen`` with ``base_layers``, ``routing`` and ``drc``.
+     - R37: ``frozen`` with ``base_layers``, ``routing`` and ``drc``.
    * - D-2
      - The fitter island was placed from the first global placement, but the second one starts every movable cell
        from the die's centre. The enables could land far from their island (in R32 they ended 28 um from its
@@ -301,29 +301,29 @@ been made.
      - medium
      - The stage maps each gate near the cells that it connects to, checks slew, capacitance and timing of every
        changed net, and mends a miss with spare buffers only. The plan's cone delay is corrected.
-     - R36: the stage's electrical and timing report, and sign-off's ``electrical`` and ``slack``.
+     - R37: the stage's electrical and timing report, and sign-off's ``electrical`` and ``slack``.
    * - D-4
      - The spare flip-flops stand outside the eight chains, so the base is not fully scanned, and a used spare would
        need a metal stitch into a chain that may already be the longer one.
      - medium
      - The islands' spares exist before the chains are stitched, and the chains take their six flip-flops like
-       every other, balanced to one flip-flop with them counted. The general groups' 56 flip-flops stay out: in
+       every other, balanced to one flip-flop with them counted. The general groups' 43 flip-flops stay out: in
        the chains they left global routing 637 gcell edges short at the channel mouths (R33), so a change that uses
        one stitches it in by metal and lengthens that chain by one.
      - The floorplan check's ``chains_complete`` and ``chains_balanced``, and the scan shift check on the routed
-       layouts (R35, R36).
+       layouts (R36, R37).
    * - D-5
      - The island's 24 ``buf_2`` and 8 ``buf_4`` fall short of R31's 45 repairs, and the change may need more,
        since 64 taps of up to 150 um of wire land on drivers sized for the base alone.
      - low
      - The island holds 48 ``buf_2`` and 16 ``buf_4``, and every general group two ``buf_2`` and a ``buf_4``.
-     - R36: buffers used by the stage, against those free.
+     - R37: buffers used by the stage, against those free.
    * - D-6
      - At a pitch of 200 um at the same x on both central lines, the central parts of the west margin, channel B and
        the east margin get no general group.
      - low
-     - Central groups are placed by column and channel, at least one in each, and the floorplan check counts the
-       groups of every region.
+     - Central groups are placed by column and channel, at least one in each, on one line along the middle of the
+       central channel, and the floorplan check counts the groups of every region.
      - The floorplan check's ``spares_*`` items (R33 onwards, and in CI).
    * - D-7
      - The 850 cells of the general groups serve neither revision's function, against the requirement that every
@@ -331,4 +331,4 @@ been made.
      - low
      - Spares are the base's repair capacity for changes on frozen masks, the usual practice for a metal-only
        change, and the plan gives their reason and cost. They are named ``spare_*`` and counted apart.
-     - The plan's cost table and R35's figures.
+     - The plan's cost table and R36's figures.

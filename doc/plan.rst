@@ -430,7 +430,7 @@ the lane row at 60.5% before any repair buffer. That placement also missed setup
 
 The flow therefore fences only the two pass-through stages, at the ends of the east margin, and ``output_stream``,
 at the east end of the central channel. Partial placement blockages hold every region that the check measures, at
-58% in the channels and margins and 54% in the central channel, and the placer places the other units. It puts the
+57% in the margins and the central channel since the spares of release 1.2 (58% before), and the placer places the other units. It puts the
 fitter's input stage in central c1 near hub A, where the captured words of both buffers meet it, and not beside hub
 C. The rows within 60 um of the two enable registers, which the check now holds to 55%, come to 53.8% (R03).
 
@@ -801,9 +801,9 @@ The detailed placer then legalizes them with the rest.
   feeds. It holds 2 to 4 of ``nand2_1``, ``nor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_0``, ``inv_1``, ``buf_2``,
   ``mux2_1``, ``nand4_1``, ``nor4_1``, ``sdfrtp_1`` and ``diode_2``.
 * General groups: one group of 14 cells and 3 tie cells every 200 um along the middle of the west margin, channels A
-  to C and the east margin in both macro rows, and on two lines at a quarter and three quarters of the central
-  channel's height, where every macro column, channel and margin gets at least one. That gives 56 groups, at least
-  one in each of the 19 regions of the floorplan check and two to four in each. A group holds ``inv_2``, two
+  to C and the east margin in both macro rows, and along the middle of the central channel, where every macro
+  column, channel and margin gets at least one. That gives 43 groups, one to three in each of the 19 regions of the
+  floorplan check. A second line in the central channel took three of its regions over 60% (R35). A group holds ``inv_2``, two
   ``buf_2``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_0``, ``mux2_1``,
   ``xor2_1``, ``sdfrtp_1`` and ``diode_2``, 105 um2.
 
@@ -811,8 +811,8 @@ The floorplan check holds every fitter island cell within 60 um of both enables,
 of its drivers' centre and every ring island cell within 60 um of the read value registers' centre, and counts the
 general groups of each region.
 
-In all, 1,318 spare cells of 8,686 um2, 1.8% of R30's cell area. They count in the starting utilization, which
-rises from 38.5% to 39.3% of the core outside the macros.
+In all, 1,097 spare cells of 7,173 um2, 1.5% of R30's cell area. They count in the starting utilization, which
+rises from 38.5% to 39.1% of the core outside the macros.
 
 Ties and flip-flops
 ~~~~~~~~~~~~~~~~~~~
@@ -829,7 +829,7 @@ touches no clock net. The fitter island's flip-flops are on the enables' own gat
 
 The islands' six flip-flops exist before the chains are stitched and are in them like every other flip-flop, so the
 eight chains hold 1,065 or 1,066 flip-flops each, and a change that uses one rewires only its data input and output.
-The general groups' 56 flip-flops stay out of the chains, with their scan pins tied low. Stitched into the chains,
+The general groups' 43 flip-flops stay out of the chains, with their scan pins tied low. Stitched into the chains,
 they sit in the narrow channels and margins between chain neighbours far apart, and their hops through the channel
 mouths left global routing 637 gcell edges short (R33). A change that uses one stitches it into a chain by metal,
 and that chain then holds one flip-flop more.

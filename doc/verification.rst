@@ -516,6 +516,25 @@ only when no proof is found and the two accumulate enables are named as the poin
 enables alone: at the two ``ID`` bits of the read value the checker names a gate of the read multiplexer, not the
 register, so the check does not name them.
 
+The layout of the second revision is a metal-only change of the base's routed database (design plan, Spare cells
+and metal-only changes), and it is checked in four ways:
+
+* The ECO stage itself maps the patched netlist's cones onto spares, reads the ``ID`` back from the tie cells'
+  connections against the patched netlist, checks slew, capacitance and the new paths' timing at both corners on
+  extracted routes, and compares every instance's cell, place, orientation and status, fill included, with the base
+  before it writes its result. ``make eco-metal-bad`` runs it twice more on inputs that must stop it: without the
+  islands' spares (no free ``or4_1``) and with one spare moved by a site before the instance check
+  (``tests/cases/eco_metal_moved_cell.tcl``).
+* Sign-off's ``frozen`` check compares the final DEF with the base's under ``base_layers``, ``clock_tree``, ``pins``,
+  ``pin_order`` and ``outline``, and the configuration's goals hold cells added, removed, moved and resized to 0.
+* Equivalence: sign-off's ``equiv`` against the patched synthesized netlist and ``rtl`` against the patched RTL, and
+  ``make eco-equiv``, which proves the netlist written from the ECO's DEF equal to the patched RTL in functional mode.
+  ``make eco-equiv-base-fails`` must fail on the base netlist against the patched RTL. On commit 2e05eae it ended
+  NOT-EQUIVALENT with four points that differ, naming ``fit_enable_0``, ``fit_enable_1``, ``data_pair`` and
+  ``u_register_ring.u_node._0380_``, a gate of the read multiplexer that the two ``ID`` bits feed.
+* The layout's mask layers: ``make mask-layers`` compares the two revisions' GDS layer by layer (integration notes,
+  Revisions and masks).
+
 Four faults in the second revision's sign-off configuration show that its bench catches errors in the new enable
 logic. Each patches the added lines of ``eco/rtl.patch`` and must fail the bench: the live pixel judged alone, 0
 left out but 65,535 counted, pixel 1 given pixel 0's flag, and the reference of an even dx taken for an odd dx. In
@@ -533,10 +552,8 @@ mutants, second revision               the same counts as the base revision (`Mu
 model tests                            46 pass
 base ``tiles`` run on both RTLs        passes on the base RTL, fails on the second revision's at frame 1
 equivalence, second revision netlist   proved equal to the patched RTL
-equivalence, base netlist              against the patched RTL not equivalent (exit 1, run after R31): four points
-                                       differ, and the suspects named are ``fit_enable_0``, ``fit_enable_1``
-                                       and ``u_register_ring.u_node._0404_``, a gate of the read multiplexer
-                                       of the two ``ID`` bits
+equivalence, base netlist              against the patched RTL not equivalent (exit 1, commit 2e05eae): four
+                                       points differ, as named above
 1024 x 1024 frame, second revision     691,056 cycles, every beat and register equal to the second revision's
                                        model (``make eco-checks``, in R31)
 reset check, both routed netlists      no control output unknown in 400 cycles after reset, ``scan_out`` taken

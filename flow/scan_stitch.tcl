@@ -51,6 +51,11 @@ proc net_loads {net} {
     return $loads
 }
 
+proc drives_port {inst} {
+    set q [$inst findITerm Q]
+    expr {$q ne "NULL" && [$q getNet] ne "NULL" && [llength [[$q getNet] getBTerms]] > 0}
+}
+
 proc is_first_stage {inst domain_of} {
     set q [$inst findITerm Q]
     if {$q eq "NULL" || [$q getNet] eq "NULL"} {
@@ -162,8 +167,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set members [linsert $members [expr {[lsearch -exact $members $stage] + 1}] $second]
     }
 
+    # The last flop drives the scan output, so it may be neither a synchronizer's first stage nor
+    # a flop whose output is already a port, such as the pass-through's second stage.
     for {set end [expr {[llength $members] - 1}]} {$end > 0} {incr end -1} {
-        if {![is_first_stage [lindex $members $end] $domain_of]} {
+        set last [lindex $members $end]
+        if {![is_first_stage $last $domain_of] && ![drives_port $last]} {
             break
         }
     }

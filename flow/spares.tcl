@@ -43,8 +43,9 @@ utl::info FLW 967 [format "Placed %d ring spares at (%.1f, %.1f) um." $placed [e
 
 # GENERAL GROUPS
 # One group every pitch along the middle of each margin and channel, in both macro rows, and
-# along two lines of the central channel, where every column and channel gets at least one, so
-# that each region of the floorplan holds a group.
+# along the middle of the central channel, where every column and channel gets at least one, so
+# that each region of the floorplan holds a group. A second line in the central channel took its
+# regions over 60% (R35).
 set south_row {}
 set central_north [$core yMax]
 foreach inst [$block getInsts] {
@@ -79,7 +80,7 @@ foreach {west east} $edges {
         }
     }
 }
-foreach fraction {0.25 0.75} {
+foreach fraction {0.5} {
     set y [expr {round($central_south + $fraction * ($central_north - $central_south))}]
     foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
         set count [expr {max(1, round(double($east - $west) / $pitch))}]

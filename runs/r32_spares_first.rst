@@ -39,4 +39,4 @@ router violations                         0              0
 ========================================= ============== ==============
 
 R32's figures come before the slew ECO and its hold repair, which R30's include, so they are not the spares' cost.
-R35 gives that against R30.
+R36 gives that against R30.

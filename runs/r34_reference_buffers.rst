@@ -45,4 +45,4 @@ On the layout with the buffers placed after the second placement (and without th
 
 and sign-off's frozen (with ``base_layers``), equiv, placement and routing passed on its result, as did the
 project's equivalence check of the routed netlist against the patched RTL and both runs of the stage that must
-stop. R35 and R36 are the release runs of this flow.
+stop. R35 changed the flow once more before the release runs.
