@@ -8,8 +8,8 @@ with the persisted periphery. What is seen at the ports and registers, including
 given in the interface specification. This plan gives the design behind it.
 
 The RTL is built with 30 lanes and passes the twelve bench runs. Both revisions have been routed and judged by the
-sign-off command on the floorplan of R09, with a die 76 um taller than the requirement's outline (R30 for the base
-and R31 for the second revision, release 1.1). Every check passes there except the outline, which stays open. Cell
+sign-off command on the floorplan of R09, with a die 76 um taller than the requirement's outline (R36 for the base
+and R37 for the second revision, release 1.2). Every check passes there except the outline, which stays open. Cell
 counts, cycle counts and layout figures below are measured and name the run or bench run that made them, and every
 figure that rests on the SRAM's typical-only Liberty view is marked as an estimate.
 
@@ -521,11 +521,11 @@ On the release floorplan channels A and C are fenced with no cells at global pla
 capture flip-flops and the repairs alone (R22). Global routing then leaves no gcell edge short of tracks, where
 R15 and R20 started detailed routing with 2 or 3.
 
-The same budget with every cell where R30's routed layout puts it sets the model's nets beside the nets that the
-routed wires carry across each cut (``make wire-budget-routed``). Thirteen of the eighteen single cuts are over
-the 75% budget in the model, and the layout routes with no gcell edge short, so the budget is stricter than the
-router. Four of the six mouths of channels A to C carry more routed nets than the model counts, the repairs' nets among
-them, and the east margin's mouths fewer:
+The same budget with every cell where R36's routed layout puts it sets the model's nets beside the nets that the
+routed wires carry across each cut (``make wire-budget-routed``). Fifteen of the eighteen single cuts are over the
+75% budget in the model, and the layout routes with no gcell edge short, so the budget is stricter than the router.
+The north mouths of channels B and C carry more routed nets than the model counts, the repairs' nets among them, and
+the margins' mouths fewer:
 
 .. include:: tables/wire_budget_routed.rst
 
@@ -871,23 +871,26 @@ each, and R04 gives the clock trees and the timing behind them in both modes at 
 parasitics. R05 to R08 are the global routes of the first floorplan that overflowed, and R09 the first routed
 layout with a whole sign-off run.
 
-The release runs R30 (base) and R31 (second revision) come from ``make signoff`` on a clean checkout. They route with
-no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics of the base:
+The release runs R36 (base) and R37 (second revision, metal-only) come from ``make signoff`` on a clean checkout.
+They route with no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics of the base:
 
-* setup slack +1.408 ns in functional mode at ss_100C_1v60 and hold slack +0.104 ns at worst (shift mode,
+* setup slack +1.176 ns in functional mode at ss_100C_1v60 and hold slack +0.077 ns at worst (shift mode,
   ff_n40C_1v95)
-* 46,296 standard cells of 493,339 um2, 80.7 mW in the workload and a static IR drop of 1.37% on VDD and 1.27% on
-  VSS with the chip's straps fed at their two ends
-* no pin over the slew limit after the slew ECO (R14), which repaired one
-* at most 1.99 mA in a via4 cut, against the technology LEF's 2.49 mA, with two cuts at the margins' crossings (R19)
+* 47,994 standard cells of 507,935 um2, the 1,097 spares among them, 81.7 mW in the workload and a static IR drop
+  of 1.37% on VDD and 1.27% on VSS with the chip's straps fed at their two ends
+* no pin over the slew limit, before or after the slew ECO (R14)
+* at most 1.99 mA in a via4 cut, against the technology LEF's 2.49 mA, with two cuts at the margins' crossings
+  (R19), and at most 15.1% of the met1 limit in a rail segment
 
-Release 1.0's runs R20 and R21 read +1.572 ns and +0.074 ns with 47,759 cells on the same floorplan without the
-fences of channels A and C.
+The second revision adds, removes, moves and resizes no cell, and its new enable paths keep +2.754 ns of setup at
+ss_100C_1v60 and +0.360 ns of hold at ff_n40C_1v95 by the ECO stage's extraction. Release 1.1's runs R30 and R31
+read +1.408 ns and +0.104 ns with 46,296 cells and no spares, and release 1.0's R20 and R21 +1.572 ns and +0.074 ns
+with 47,759 cells on the same floorplan without the fences of channels A and C.
 
 The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
 datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, R10 to R12 and R27 to R29, under
 Horizontal tracks in the central channel). A die of the outline's area at this height, 1,978.74 um wide, lacked
 tracks in the mouths and margins instead (R17). So the die is 2,065.68 x 1,667.36 um with a 295.63 um central
-channel, 1.24:1, and the cells start at 38.5% of the core outside the macros. The clock tree is the tree builder's
+channel, 1.24:1, and the cells start at 38.5% of the core outside the macros, 39.1% with the spares. The clock tree is the tree builder's
 own, because a trunk drawn from the floorplan cost more clock power and hold buffers than it saved in latency (R13).
 Where the measured figures differ from the estimates in this plan, the measured figures stand.

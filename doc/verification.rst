@@ -555,9 +555,16 @@ equivalence, second revision netlist   proved equal to the patched RTL
 equivalence, base netlist              against the patched RTL not equivalent (exit 1, commit 2e05eae): four
                                        points differ, as named above
 1024 x 1024 frame, second revision     691,056 cycles, every beat and register equal to the second revision's
-                                       model (``make eco-checks``, in R31)
+                                       model (``make eco-checks``, in R37)
 reset check, both routed netlists      no control output unknown in 400 cycles after reset, ``scan_out`` taken
-                                       as data (``make xcheck-layout``, in R30 and R31)
+                                       as data (``make xcheck-layout``, in R36 and R37)
+metal-only stage, second revision      every instance as in the base, ``ID`` 0x524F4902 from the tie cells, no
+                                       changed net over a limit (R37); stops without island spares and on a
+                                       moved spare (``make eco-metal-bad``, in R37)
+frozen, second revision                ``base_layers``, clock tree, pins, pin order and outline unchanged, cells
+                                       added, removed, moved and resized 0 (sign-off, R37)
+mask layers                            front-end layers, via4 and met5 the same in both GDS (``make
+                                       mask-layers``, on R36 and R37)
 ====================================== ==========================================================================
 
 The bench rows come from ``signoff run signoff/roi_reducer.toml --only lock,design,bench`` and
@@ -575,4 +582,4 @@ alone in every frame of ``eco_reference`` and the reference pixel alone in every
 
 No run combines pixels at 0 or 65,535 with stalls, abandons or resets inside a frame, since the cases of those runs
 have none. The results above come from the RTL and the synthesized netlist. Sign-off's gate-level simulation of
-the second revision's routed netlist, all twelve runs, passed in the release runs R31 and R21 (and before them in R16).
+the second revision's routed netlist, all twelve runs, passed in the release runs R37, R31 and R21 (and before them in R16).

@@ -37,6 +37,12 @@ R28   global route, outline, fenced map  +0.314       0          n/a        31,2
 R29   global route, outline, fitter east +0.769       0          n/a        25,888     n/a    39,515     n/a
 R30   release, base, whole sign-off      +1.408       0          +0.104     0 edges    0      46,296     493,339
 R31   release, functional ECO, sign-off  +1.408       0          +0.104     n/a        0      46,416     494,006
+R32   routed, first spares, sign-off     +1.243       0          +0.046     0 edges    0      47,888     505,023
+R33   global route, spare flops chained  not timed    n/a        n/a        637 edges  n/a    n/a        n/a
+R34   global route, reference buffers    +1.226       0          +0.052     518 edges  0      n/a        n/a
+R35   routed, chain ends, central line   not read     n/a        n/a        0 edges    0      n/a        n/a
+R36   release, base with spares          +1.176       0          +0.077     0 edges    0      47,994     507,935
+R37   release, metal-only ECO, sign-off  +1.176       0          +0.079     n/a        0      47,994     507,935
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -79,3 +85,7 @@ R30 and R31 are the two revisions of release 1.1 from ``make signoff`` on a clea
 sign-off's figures, and take the place of R20 and R21. R30 is R22's layout judged whole; its overflow is the gcell
 edges short of tracks at the start of detailed routing. R31 was not routed globally, since the functional ECO
 routes incrementally on R30's database.
+R32 to R37 are release 1.2. R32's figures come from a whole sign-off run without the slew ECO. R33 and R34 list the
+failed global route first; R34's timing is the flow's own, on the filled layout of its fix. R36 and R37 come from
+``make signoff`` on a clean checkout of commit e1fa4e7. R37 was not routed globally, since the metal-only ECO routes
+incrementally on R36's database, and its cells and area are R36's, since it adds none.
