@@ -13,7 +13,7 @@ masks. Rows D-1 to D-7 come from a review of the plan's section on spare cells a
 who had no part in it, given only the requirements and the plan, before the base of release 1.2 was laid out.
 
 Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass. The
-sign-off coverage run gave 99.0% of lines and 97.6% of branches, and the mutant check caught 26 of 30 mutants over all
+sign-off coverage run of R36 gave 99.0% of lines and 97.8% of branches, and the mutant check caught 26 of 30 mutants over all
 modules and 17 of 20 in control logic. Layout runs are named by their record in runs/. A run marked planned has not
 been made.
 

@@ -33,7 +33,7 @@ Sign-off compared the layout with R36's final DEF::
 Its one open item is the outline goal. Sign-off's nets_rerouted counts 332 against the stage's 192; the difference
 is neighbours that the router rewired, as in R31. ``make mask-layers`` found the front-end layers, via4 and met5
 the same in both revisions' GDS, with 154,409 kit cell instances the same in both, and differences only in li1
-(12.45 um2, the pads of new mcon cuts), mcon, met1 to met4 and the vias between them (integration notes, Revisions
+(12.87 um2, the pads of new mcon cuts), mcon, met1 to met4 and the vias between them (integration notes, Revisions
 and masks). The project's checks on the ECO layout passed: scan shift, pass-through, the four-state reset check,
 the 1024 x 1024 frame against the second revision's model, the accumulate enables apart, the equivalence checker's
 proof of the routed netlist against the patched RTL, and the met1 rails.
