@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad rails rails-power rails-table rails-bad mask-layers clean
+.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -65,6 +65,32 @@ wire-budget-bad: $(SYNTH_DIR)/roi_reducer.v
 	! $(WIRE_BUDGET) --floorplan outline --map tests/cases/wire_budget/solver_across_mouth.json \
 		--output build/checks/wire_budget_bad.rst 2> build/checks/wire_budget_bad.log
 	grep "unit solver lies across channel C, north mouth" build/checks/wire_budget_bad.log
+
+# PIN PLAN
+# Every layout places its ports from the committed pin plan, taken from the routed base of run R36
+# (release 1.2, commit e1fa4e7). The check compares each port's layer, shapes, place, orientation
+# and status with the plan.
+PIN_PLAN = flow/pin_plan.def
+PIN_PLAN_RUN ?= R36
+PIN_PLAN_CHECK = python3 tests/pins/check_pin_plan.py
+
+pins: $(PLACED_DEF)
+	$(PIN_PLAN_CHECK) $(PLACED_DEF) $(PIN_PLAN)
+
+pins-routed: $(FLOW_RESULTS)/6_final.def
+	$(PIN_PLAN_CHECK) $(FLOW_RESULTS)/6_final.def $(PIN_PLAN)
+
+pins-bad: $(PLACED_DEF)
+	mkdir -p build/checks
+	python3 tests/cases/pins/move_pin.py $(PLACED_DEF) build/checks/moved_pin.def dma_ref_tlast 10
+	$(PIN_PLAN_CHECK) build/checks/moved_pin.def $(PIN_PLAN) > build/checks/moved_pin.log; \
+		test $$? = 1 || { cat build/checks/moved_pin.log; exit 1; }
+	grep "PIN_PLAN FAIL dma_ref_tlast: location" build/checks/moved_pin.log
+
+pin-plan:
+	test -n "$(PIN_PLAN_SOURCE)" || { echo "PIN_PLAN_SOURCE names no DEF"; exit 1; }
+	python3 flow/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --run $(PIN_PLAN_RUN) \
+		--command "make pin-plan PIN_PLAN_SOURCE=<the routed DEF of run $(PIN_PLAN_RUN)>"
 
 # RAIL CURRENT
 # Current in every met1 rail segment between its via stacks to the met4 straps, from the
@@ -170,7 +196,7 @@ pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
 		openroad -exit -no_init -no_splash flow/pictures.tcl > $(PICTURE_DIR)/log.txt 2>&1 || { tail -5 $(PICTURE_DIR)/log.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad rails-bad
+ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad
 
 clean:
 	rm -rf build/*

@@ -452,7 +452,7 @@ that channel's mouth. ``make wire-budget`` counts both from the synthesized netl
   fitter's input stage, products, sums and solver, the stitch pixels' stages and geometry, the sequencer, both
   sides of the register ring and the pass-through stages. Unnamed cells follow their neighbours' unit
 * SRAM pins: port 0's data edge lies in the channel that it faces, its control corner in the central channel
-  above or below its column. Ports lie where ``flow/pins.tcl`` puts them
+  above or below its column. Ports lie where the pin plan ``flow/pin_plan.def`` puts them
 * nets: each net is routed as a tree of shortest paths over the regions of its pins, and counts once at every cut
   that the tree crosses. Tie nets are left out and clock nets counted apart
 * tracks: met1 and met3 over the channel's height for a central cut, met2 and met4 over the channel's width for a

@@ -40,10 +40,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_end.tcl
 # The tie repair runs in the hook above, after the identification tie cells are held.
 export SKIP_REPAIR_TIE_FANOUT = 1
-export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
-export IO_PLACER_H = met3
-export IO_PLACER_V = met2
+# The ports are the chip's contract, so every layout places them from the committed pin plan
+# and the random I/O placer stays off.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pin_plan.tcl
 
 # POWER GRID
 # The met5 straps are the chip's: VDD and VSS alternate every 75.03 um from the first VDD
@@ -114,8 +114,8 @@ export SKIP_REPORT_METRICS = 1
 # STAGE INPUTS
 # Hooks that the stock flow does not track: a change reruns the stage that reads it.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/identification.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
-$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/identification.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(FOOTPRINT_TCL) $(FLOW_SCRIPTS)/pin_plan.def
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/regions.tcl $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/eco_room.tcl $(FLOW_SCRIPTS)/spares.tcl $(FLOW_SCRIPTS)/spare_cells.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/spare_cells.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -163,3 +163,13 @@ utl::info FLW 973 "Fixed $fixed capture flops beside their dout0 pins."
 
 # UNIT REGIONS
 source $::env(FLOW_SCRIPTS)/regions.tcl
+
+# FIRST PLACEMENT
+# The stock flow skips its placement without I/Os once every pin is placed, as the pin plan
+# places them all at the floorplan. The spare and stitch hooks after this one need it, so it
+# runs here with the stock settings.
+if {[all_pins_placed]} {
+    global_placement -skip_io -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
+}
