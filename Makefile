@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIGNOFF_CONFIG = signoff/roi_reducer.toml
+SIGNOFF_G90 = signoff/roi_reducer_g90.toml
 VECTORS = build/vectors
 
 include tools/flow.mk
@@ -22,6 +23,24 @@ vectors: $(VECTORS)/stamp
 $(VECTORS)/stamp: model/roi_model.py model/generate.py $(wildcard tests/cases/*.json)
 	python3 model/generate.py --out $(VECTORS)
 	touch $@
+
+# GRADE DESIGN FILES
+# The 90 MHz grade's sign-off runs the bench, gate simulations and workload at its own period:
+# its design files are the design's own with the core clock at 11.111 ns and the flow's
+# constraints, written into build/.
+GRADE_PERIOD = 11.111
+GRADE_DESIGNS = build/design_g90.json build/eco/design_g90.json
+build/design_g90.json: design.json
+build/eco/design_g90.json: eco/design.json
+
+$(GRADE_DESIGNS):
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; \
+		assert len(clocks) == 1, "no single clk in " + sys.argv[1]; \
+		clocks[0].update(period_ns=float(sys.argv[3]), target_ns=float(sys.argv[3])); \
+		design["flow"]["sdc"] = [sys.argv[4]]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(GRADE_PERIOD) $(FUNC_SDC)
 
 # FUNCTION
 bench: vectors
@@ -80,12 +99,21 @@ pins: $(PLACED_DEF)
 pins-routed: $(FLOW_RESULTS)/6_final.def
 	$(PIN_PLAN_CHECK) $(FLOW_RESULTS)/6_final.def $(PIN_PLAN)
 
+# Each bad copy differs from the plan by the least step of its kind, and the check must fail on
+# exactly the pins changed: one pin moved by one database unit, one on another layer, one 10 nm
+# wider, and two pins of a bus swapped.
+PIN_BAD_CASES = move:dma_ref_tlast:0.001:location layer:dma_ref_tlast:met2:layer \
+	widen:dma_ref_tlast:0.005:shapes swap:dma_live_tdata[3]:dma_live_tdata[4]:location
+
 pins-bad: $(PLACED_DEF)
-	mkdir -p build/checks
-	python3 tests/cases/pins/move_pin.py $(PLACED_DEF) build/checks/moved_pin.def dma_ref_tlast 10
-	$(PIN_PLAN_CHECK) build/checks/moved_pin.def $(PIN_PLAN) > build/checks/moved_pin.log; \
-		test $$? = 1 || { cat build/checks/moved_pin.log; exit 1; }
-	grep "PIN_PLAN FAIL dma_ref_tlast: location" build/checks/moved_pin.log
+	mkdir -p build/checks/pins
+	for case in $(PIN_BAD_CASES); do \
+		IFS=: read change pin value says <<< "$$case"; \
+		python3 tests/cases/pins/alter_pin.py $(PLACED_DEF) build/checks/pins/$$change.def $$change $$pin $$value || exit 1; \
+		$(PIN_PLAN_CHECK) build/checks/pins/$$change.def $(PIN_PLAN) > build/checks/pins/$$change.log; \
+		test $$? = 1 || { cat build/checks/pins/$$change.log; exit 1; }; \
+		grep -F "PIN_PLAN FAIL $$pin: $$says" build/checks/pins/$$change.log || exit 1; \
+	done
 
 pin-plan:
 	test -n "$(PIN_PLAN_SOURCE)" || { echo "PIN_PLAN_SOURCE names no DEF"; exit 1; }
@@ -137,26 +165,37 @@ rails-bad:
 	! grep "RAIL_CURRENT FAIL .* by model" $(RAIL_CHECKS)/rail_current_bad_ir.log
 
 # SIGN-OFF
-# Both revisions from a clean checkout, outside CI. The base goes to GDS, and a first sign-off run
-# extracts it for the slew ECO, whose verdict is not used: the ECO repairs what is over the limit
-# on the routed database, and the whole run then judges the result and renews the base's row in
-# runs/signoff.csv. The functional ECO works on that database, and the second revision is judged
-# the same way. The project's checks run on both routed layouts, and the hand-off views of both
-# are built and read back.
+# Both revisions from a clean checkout, outside CI, each judged at both grades: the layout closes
+# at 90 MHz (roi_reducer_g90) and the same layout is signed off at 75 MHz with the requirements'
+# constraints (roi_reducer). The base goes to GDS, and a first sign-off run extracts it for the
+# slew ECO, whose verdict is not used: the ECO repairs what is over the limit on the routed
+# database, and the whole runs then judge the result and renew their rows in runs/signoff.csv.
+# The metal-only change works on that database, and the second revision is judged the same way.
+# The project's checks run on both routed layouts, and the hand-off views of both are built and
+# read back.
 signoff: signoff-base signoff-eco handoff-all pictures
 
-signoff-base: vectors flow-final
-	-signoff run $(SIGNOFF_CONFIG) --only electrical
+signoff-base: vectors build/design_g90.json flow-final
+	-signoff run $(SIGNOFF_G90) --only electrical
 	$(MAKE) --no-print-directory flow-eco
+	signoff run $(SIGNOFF_G90) --record
 	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) --no-print-directory checks xcheck CHECK_DEF=$(FLOW_RESULTS)/6_final.def
 	python3 tests/fit_enables/check_fit_enables.py $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory pins-routed
+	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer_g90 RAIL_RUN=$(G90_BASE_RUN) \
+		RAIL_TABLE=doc/tables/g90_base_rail_current.rst
 	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer
 
-# The second revision is a metal-only change on the base's routed database, and the stage must
-# stop on a database without the fitter island's spares.
-signoff-eco: eco-vectors eco-flow eco-metal-bad eco-checks eco-equiv
+# The second revision is a metal-only change on the base's routed database. The stage must stop
+# on a database without the fitter island's spares, and must mend planted setup, hold and load
+# misses with spares alone. Its spare-diode round is tried by eco-metal-diodes, which does not
+# pass yet (signoff/pending).
+signoff-eco: eco-vectors build/eco/design_g90.json eco-flow eco-metal-bad eco-metal-mend eco-checks eco-equiv
+	signoff run signoff/roi_reducer_g90_eco.toml --record
 	signoff run signoff/roi_reducer_eco.toml --record
+	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer_g90_eco RAIL_DEF=$(ECO_DEF) \
+		RAIL_RUN=$(G90_ECO_RUN) RAIL_TABLE=doc/tables/g90_eco_rail_current.rst
 	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer_eco RAIL_DEF=$(ECO_DEF) \
 		RAIL_RUN=$(ECO_RUN) RAIL_TABLE=doc/tables/eco_rail_current.rst
 
@@ -165,18 +204,27 @@ handoff-all:
 	$(MAKE) --no-print-directory signoff-tables
 
 # Slack by mode and corner, IR drop by net, the met5 strap currents and the highest via4 current
-# of each revision, from its sign-off report and IR results, for the integration notes. BASE_RUN
-# and ECO_RUN name the runs in runs/ that they belong to.
-BASE_RUN ?= R36
-ECO_RUN ?= R37
+# of each revision at each grade, from its sign-off report and IR results, for the integration
+# notes, and the new enable path's slack from the second revision's sign-off timing. The RUN
+# variables name the runs in runs/ that they belong to.
+G90_BASE_RUN ?= R40
+BASE_RUN ?= R41
+G90_ECO_RUN ?= R42
+ECO_RUN ?= R43
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SIGNOFF_TABLES = \
+	roi_reducer_g90:g90_base:$(G90_BASE_RUN):base roi_reducer:base:$(BASE_RUN):base \
+	roi_reducer_g90_eco:g90_eco:$(G90_ECO_RUN):eco roi_reducer_eco:eco:$(ECO_RUN):eco
 signoff-tables:
-	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer/report.json doc/tables/base_signoff.rst --run $(BASE_RUN)
-	python3 doc/tables/signoff_tables.py build/signoff/roi_reducer_eco/report.json doc/tables/eco_signoff.rst --run $(ECO_RUN)
-	python3 doc/tables/power_tables.py build/signoff/roi_reducer/report.json build/signoff/roi_reducer/ir $(HANDOFF_RESULTS_base)/6_final.def $(TECH_LEF) \
-		doc/tables/base_power.rst --run $(BASE_RUN)
-	python3 doc/tables/power_tables.py build/signoff/roi_reducer_eco/report.json build/signoff/roi_reducer_eco/ir $(HANDOFF_RESULTS_eco)/6_final.def $(TECH_LEF) \
-		doc/tables/eco_power.rst --run $(ECO_RUN)
+	for entry in $(SIGNOFF_TABLES); do \
+		IFS=: read name table run revision <<< "$$entry"; \
+		results=$$(test $$revision = base && echo $(HANDOFF_RESULTS_base) || echo $(HANDOFF_RESULTS_eco)); \
+		python3 doc/tables/signoff_tables.py build/signoff/$$name/report.json doc/tables/$${table}_signoff.rst --run $$run || exit 1; \
+		python3 doc/tables/power_tables.py build/signoff/$$name/report.json build/signoff/$$name/ir $$results/6_final.def $(TECH_LEF) \
+			doc/tables/$${table}_power.rst --run $$run || exit 1; \
+	done
+	python3 doc/tables/enable_slack.py build/signoff/roi_reducer_g90_eco build/signoff/roi_reducer_eco \
+		--names $(G90_ECO_RUN) $(ECO_RUN) --output doc/tables/eco_enable_slack.rst
 	mkdir -p build/checks
 	$(MAKE) --no-print-directory wire-budget-routed mask-layers
 

@@ -15,7 +15,8 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIO
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # CONSTRAINTS
-export FUNC_SDC = $(PROJECT_ROOT)/constraints/roi_reducer_func.sdc
+# The layout closes at the 90 MHz grade. The 75 MHz constraints judge the same layout at sign-off.
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/roi_reducer_g90_func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/roi_reducer_shift.sdc
 export MODE_SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC)
 export SDC_FILE = $(FUNC_SDC)
