@@ -31,7 +31,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(ECO_RESULTS)/1_2_yosys.v \
 	SRAM_VIEWS=$(ECO_VIEWS)
 
-.PHONY: eco-flow eco-metal-bad eco-checks eco-equiv eco-signoff
+.PHONY: eco-flow eco-metal-bad eco-metal-mend eco-metal-diodes eco-checks eco-equiv eco-signoff
 
 # STARTING POINT
 # The base layout's routed and filled database is copied and never written; the patched netlist
@@ -95,6 +95,49 @@ eco-metal-bad: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $
 		laypnr -exit -no_init -threads $(ECO_THREADS) $(ECO_WORK)/moved/eco_metal.tcl > $(ECO_WORK)/moved/eco_metal.log 2>&1
 	grep 'FLW-1229.*Instances differ from the base: spare_g0_000_inv_2' $(ECO_WORK)/moved/eco_metal.log
 	test ! -e $(ECO_WORK)/moved/5_3_fillcell.odb
+
+# The functional constraints with planted setup, hold and load misses on the new enable paths.
+# The stage must report each miss, mend it with spare buffers, end with every check on the
+# routes met and write its database.
+ECO_MEND = $(ECO_WORK)/mend
+ECO_MEND_LOG = $(ECO_MEND)/eco_metal.log
+
+eco-metal-mend: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRAM_LIB) $(ECO_SRAM_LEF) \
+		tests/cases/eco_metal_mend.sdc
+	rm -rf $(ECO_MEND)
+	mkdir -p $(ECO_MEND)
+	cat $(FUNC_SDC) tests/cases/eco_metal_mend.sdc > $(ECO_MEND)/eco_metal_mend.sdc
+	ECO_DATABASE=$< ECO_OUTPUT=$(ECO_MEND)/5_3_fillcell.odb $(ECO_STAGE) ECO_SDC=$(ECO_MEND)/eco_metal_mend.sdc \
+		ECO_REPORTS=$(ECO_MEND) $(ECO_METAL) > $(ECO_MEND_LOG) 2>&1 || { tail -20 $(ECO_MEND_LOG); exit 1; }
+	grep -E '^ECO ' $(ECO_MEND_LOG)
+	grep -E '^ECO estimate slow setup: worst slack -[0-9.]+ ns .* to u_gain_fitter\.fit_enable_1' $(ECO_MEND_LOG)
+	grep -E '^ECO estimate fast hold: worst slack -[0-9.]+ ns .* to u_gain_fitter\.fit_enable_0' $(ECO_MEND_LOG)
+	grep -E 'FLW-1241\] spare_\S+_buf_[24] drives [0-9]+ loads of \S+ for setup to u_gain_fitter\.fit_enable_1' $(ECO_MEND_LOG)
+	grep -E 'FLW-1241\] spare_\S+_buf_2 drives 1 loads of \S+ for hold at u_gain_fitter\.fit_enable_0' $(ECO_MEND_LOG)
+	grep -E 'FLW-1241\] spare_\S+_buf_[24] drives [0-9]+ loads of u_gain_fitter\.data_pair for limits' $(ECO_MEND_LOG)
+	grep -E '^ECO spare buffers for mending: .*[0-9]+ for hold.*[0-9]+ for setup' $(ECO_MEND_LOG)
+	test "$$(grep -E '^ECO extracted (slow|fast) limits: ' $(ECO_MEND_LOG) | tail -2 | grep -c ' 0 over 100% of a limit')" = 2
+	grep -E '^ECO new paths on the routes: slow setup [0-9.]+ ns, hold [0-9.]+ ns; fast setup [0-9.]+ ns, hold [0-9.]+ ns$$' $(ECO_MEND_LOG)
+	grep -E '^ECO router violations: 0$$' $(ECO_MEND_LOG)
+	grep -E '^ECO instances: [0-9]+ as in the base' $(ECO_MEND_LOG)
+	test -s $(ECO_MEND)/5_3_fillcell.odb
+
+# The router cures the real change's antennas by itself, so the diode round needs violations that
+# it leaves: this run alone turns the router's cure off.
+ECO_DIODES = $(ECO_WORK)/diodes
+ECO_DIODES_LOG = $(ECO_DIODES)/eco_metal.log
+
+eco-metal-diodes: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+	rm -rf $(ECO_DIODES)
+	mkdir -p $(ECO_DIODES)
+	ECO_DATABASE=$< ECO_OUTPUT=$(ECO_DIODES)/5_3_fillcell.odb $(ECO_STAGE) ECO_REPORTS=$(ECO_DIODES) \
+		ECO_ROUTER_ANTENNA_CURE=0 $(ECO_METAL) > $(ECO_DIODES_LOG) 2>&1 || { tail -20 $(ECO_DIODES_LOG); exit 1; }
+	grep -E '^ECO ' $(ECO_DIODES_LOG)
+	grep -E '^ECO router antenna cure: off$$' $(ECO_DIODES_LOG)
+	grep -E 'FLW-1242\] spare_\S+_diode_2 on \S+, [0-9.]+ um from ' $(ECO_DIODES_LOG)
+	grep -E '^ECO antenna rounds: [1-3], violations [0-9]+( -> [0-9]+)* -> 0, diodes spare_' $(ECO_DIODES_LOG)
+	grep -E '^ECO instances: [0-9]+ as in the base, none added' $(ECO_DIODES_LOG)
+	test -s $(ECO_DIODES)/5_3_fillcell.odb
 
 # FINAL VIEWS
 # The flow's own last stages, called stage by stage so that none of the earlier ones is made

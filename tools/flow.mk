@@ -8,7 +8,8 @@ SYNTH_DIR = $(FLOW_BUILD)/synth
 SRAM_VIEWS = $(abspath $(FLOW_BUILD))/views
 SRAM_LIB = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-FUNC_SDC = constraints/roi_reducer_func.sdc
+# The layout closes at the 90 MHz grade, and the 75 MHz constraints judge the same layout.
+FUNC_SDC = constraints/roi_reducer_g90_func.sdc
 SHIFT_SDC = constraints/roi_reducer_shift.sdc
 LAYPNR = $(or $(shell command -v laypnr),laypnr-is-missing)
 PLACED_DEF = $(FLOW_BUILD)/roi_reducer.placed.def
@@ -96,7 +97,7 @@ $(FLOW_RESULTS)/6_final_pins.done: $(FINAL_GDS) flow/gds_pins.py
 # flow's database and DEF stay as 5_3_fillcell_pre_eco.odb and 6_final_pre_eco.def, the result
 # takes the place of 5_3_fillcell.odb and the final views are made again from it. A later
 # sign-off run of the result leaves the round as it is.
-SLEW_ECO_SIGNOFF ?= build/signoff/roi_reducer
+SLEW_ECO_SIGNOFF ?= build/signoff/roi_reducer_g90
 ECO_SLEW_TARGET ?= 0.95
 SLEW_ECO_INPUT = $(FLOW_RESULTS)/5_3_fillcell_pre_eco.odb
 SLEW_ECO_INPUT_DEF = $(FLOW_RESULTS)/6_final_pre_eco.def
@@ -187,7 +188,8 @@ flow-check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_SRAM_LEF=$(SRAM_LEF) CHECK_NETLIST=$(SYNTH_DIR)/roi_reducer.v \
 		openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) tests/check_floorplan.tcl
 
-flow-early: $(PLACED_DEF)
+flow-early: $(PLACED_DEF) build/design_g90.json
+	signoff run signoff/roi_reducer_g90.toml --early $(PLACED_DEF)
 	signoff run signoff/roi_reducer.toml --early $(PLACED_DEF)
 
 flow-ci: flow-place flow-check flow-early

@@ -2,7 +2,7 @@ HANDOFF_BUILD ?= build/handoff
 HANDOFF_THREADS ?= 4
 REVISION ?= base
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES = func shift
+HANDOFF_MODES = g90_func func shift
 HANDOFF_CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 HANDOFF_SRAM_LIB ?= $(SRAM_LIB)
@@ -83,7 +83,7 @@ $(HANDOFF_DIR)/sources.txt: $(HANDOFF_VIEWS)
 	{ echo "revision $(REVISION)"; \
 	  echo "layout $(HANDOFF_RESULTS)"; \
 	  echo "parasitics $(HANDOFF_PARASITICS)"; \
-	  echo "constraints $(FUNC_SDC) $(SHIFT_SDC)"; \
+	  echo "constraints $(foreach mode,$(HANDOFF_MODES),constraints/roi_reducer_$(mode).sdc)"; \
 	  echo "writer $$(laypnr -version 2>&1 | head -n 1)"; \
 	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.part
 	mv $@.part $@
