@@ -71,6 +71,10 @@ foreach net [$block getNets] {
     dict set start_pins [$net getName] [lsort $pins]
 }
 
+# Nets that already break the antenna rule are not this stage's to cure.
+set antenna_base_report $::env(ECO_REPORTS)/eco_metal_antenna_base.rpt
+set antenna_base_count [check_antennas -report_file $antenna_base_report]
+
 global_route -start_incremental
 
 # CELL KINDS
@@ -894,7 +898,7 @@ proc check_changes {title share} {
 # its driver, which takes over all its loads, so that the driver sees one short wire. The near
 # loads then arrive a buffer later, which the check of the new paths covers. An endpoint short of
 # hold gets a buf_2 beside it, and a path short of setup has the other loads of its most loaded
-# net moved behind a buffer among them.
+# net moved behind a buffer among them, a buf_4 while one is free.
 set buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
 set mends {}
 proc buffer_loads {net loads buffer purpose} {
@@ -951,6 +955,9 @@ proc mend_hold {path_end} {
     buffer_loads [$iterm getNet] [list $iterm] $buffer "hold at [get_full_name $pin]"
 }
 
+# A side load moves only with this much setup slack of its own. A load with less often leads
+# to the same endpoint over another branch, which the buffer's delay then makes the worst path.
+set setup_room 0.5
 proc mend_setup {path_end} {
     set on_path {}
     foreach point [get_property $path_end points] {
@@ -967,7 +974,8 @@ proc mend_setup {path_end} {
         }
         set others {}
         foreach load [[$iterm getNet] getITerms] {
-            if {![$load isOutputSignal] && $load ni $on_path} {
+            if {![$load isOutputSignal] && $load ni $on_path
+                && [get_property [sta::db_to_sta_pin $load] slack_max] >= $::setup_room} {
                 lappend others $load
             }
         }
@@ -981,7 +989,12 @@ proc mend_setup {path_end} {
     if {$best eq ""} {
         utl::error FLW 1221 "A new path to $endpoint is short of setup, and no net on it has loads to move off."
     }
-    set buffer [take_spare $::buffers {*}[loads_center $best_loads] 0 "setup to $endpoint"]
+    set center [loads_center $best_loads]
+    set masters $::buffers
+    if {[find_spare sky130_fd_sc_hd__buf_4 {*}$center 0] ne ""} {
+        set masters sky130_fd_sc_hd__buf_4
+    }
+    set buffer [take_spare $masters {*}$center 0 "setup to $endpoint"]
     buffer_loads $best $best_loads $buffer "setup to $endpoint"
 }
 
@@ -1040,9 +1053,15 @@ for {set round 0} {[dict size $problems] > 0} {incr round} {
 }
 
 # ROUTING
-# The router cures antenna violations by bridges alone, which add no cell.
+# The router cures antenna violations by bridges alone, which add no cell. ECO_ROUTER_ANTENNA_CURE
+# set to 0 turns that cure off and leaves every violation to the spare diodes.
+set antenna_cure -bridge_antennas
+if {[info exists ::env(ECO_ROUTER_ANTENNA_CURE)] && !$::env(ECO_ROUTER_ANTENNA_CURE)} {
+    set antenna_cure -skip_antennas
+    puts "ECO router antenna cure: off"
+}
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 64 -verbose 1 \
-    -bridge_antennas -output_drc $::env(ECO_REPORTS)/eco_metal_drc.rpt]
+    $antenna_cure -output_drc $::env(ECO_REPORTS)/eco_metal_drc.rpt]
 set rerouted {}
 proc route_changes {} {
     foreach name [dict keys $::unrouted] {
@@ -1068,37 +1087,186 @@ proc route_changes {} {
 set violations [route_changes]
 
 # ANTENNAS
-# A rerouted net over the antenna rule takes a spare diode_2 near its loads, and the round routes
-# again. Violations on a net that the change left alone stop the stage.
+# Each net over the antenna rule takes the free spare diode_2 nearest the worst pin in the check's
+# report, and the round routes it again. The router ties a new pin in where the net's tree passes
+# nearest, so a diode beside the pin joins that pin's branch below the layer at fault.
+
+# Worst violated pin of each net
+proc antenna_pins {file_name} {
+    if {![file exists $file_name]} {
+        utl::error FLW 1233 "The antenna check wrote no report $file_name."
+    }
+    set file [open $file_name]
+    set text [read $file]
+    close $file
+    set worst {}
+    set net ""
+    set pin ""
+    set layer ""
+    set ratio ""
+    foreach line [split $text \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Net: (\S+)$} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+) \(\S+\)$} $line -> pin]} {
+            set layer ""
+        } elseif {[regexp {^\s+Layer: (\S+)$} $line -> layer]} {
+            set ratio ""
+        } elseif {[regexp {^\s+(?:Partial|Cumulative) (?:side )?area ratio:\s+([\d.]+)$} $line -> ratio]} {
+        } elseif {[regexp {^\s+Required ratio:\s+([\d.]+) \([A-Za-z ]+\)\s*(\(VIOLATED\))?\s*$} $line -> required violated]} {
+            if {$violated eq ""} {
+                continue
+            }
+            if {$net eq "" || $pin eq "" || $layer eq "" || $ratio eq "" || $required <= 0} {
+                utl::error FLW 1234 "Cannot place this violation of the antenna report: $line"
+            }
+            set excess [expr {$ratio / $required}]
+            if {![dict exists $worst $net] || $excess > [lindex [dict get $worst $net] 2]} {
+                dict set worst $net [list $pin $layer $excess]
+            }
+        } else {
+            utl::error FLW 1234 "Cannot read this line of the antenna report: $line"
+        }
+    }
+    return $worst
+}
+
+proc net_pin {net pin_name} {
+    set wanted [string map {\\ {}} $pin_name]
+    foreach iterm [$net getITerms] {
+        if {[string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] eq $wanted} {
+            return $iterm
+        }
+    }
+    utl::error FLW 1235 "The antenna report names $pin_name, which is no pin of [$net getName]."
+}
+
+# Pairs each pin over the rule with a free diode no farther than the limit, by augmenting paths.
+proc match_diodes {limit} {
+    set ::diode_owner {}
+    for {set index 0} {$index < [llength $::diode_candidates]} {incr index} {
+        set ::diode_seen {}
+        if {![augment_diodes $index $limit]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc augment_diodes {index limit} {
+    foreach candidate [lindex $::diode_candidates $index] {
+        lassign $candidate length diode
+        if {$length > $limit} {
+            break
+        }
+        if {[dict exists $::diode_seen $diode]} {
+            continue
+        }
+        dict set ::diode_seen $diode 1
+        if {![dict exists $::diode_owner $diode] || [augment_diodes [dict get $::diode_owner $diode] $limit]} {
+            dict set ::diode_owner $diode $index
+            return 1
+        }
+    }
+    return 0
+}
+
+# A spare diode serves only within 200 um of the pin, since its tie-in wire loads the net. In the
+# first round of the diode test, 5 of the 9 diodes placed beyond 60 um left their net over the rule.
+set diode_reach [expr {200 * [$block getDbUnitsPerMicron]}]
+set base_antennas {}
+if {$antenna_base_count > 0} {
+    set base_antennas [antenna_pins $antenna_base_report]
+}
+set antenna_report $::env(ECO_REPORTS)/eco_metal_antenna.rpt
 set antenna_rounds 0
+set antenna_counts {}
 set diodes {}
-while {[check_antennas] > 0} {
+while {[set antenna_count [check_antennas -report_file $antenna_report]] > 0} {
+    lappend antenna_counts $antenna_count
     if {$antenna_rounds == 3} {
-        utl::error FLW 1224 "Three rounds of spare diodes left antenna violations."
+        utl::error FLW 1224 "Three rounds of spare diodes left $antenna_count antenna violations."
+    }
+    set antenna_nets [antenna_pins $antenna_report]
+    if {[dict size $antenna_nets] == 0} {
+        utl::error FLW 1234 "The antenna check counts $antenna_count violations, and its report marks none."
+    }
+    set inherited {}
+    foreach name [dict keys $antenna_nets] {
+        if {[dict exists $base_antennas $name]} {
+            lappend inherited $name
+        }
+    }
+    if {[llength $inherited] > 0} {
+        utl::error FLW 1225 "Antenna violations that the base already has: [join $inherited {, }]."
     }
     incr antenna_rounds
     global_route -start_incremental
-    set found 0
-    foreach name [dict keys $rerouted] {
+    set pins {}
+    dict for {name worst} $antenna_nets {
+        lassign $worst pin_name layer excess
         set net [$block findNet $name]
-        if {[check_antennas -net $name] == 0} {
-            continue
+        if {$net eq "NULL"} {
+            utl::error FLW 1235 "The antenna report names the net $name, which the database lacks."
         }
-        incr found
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend loads $iterm
+        lappend pins [list $net $pin_name $layer $excess [pin_center [net_pin $net $pin_name]]]
+    }
+
+    set free {}
+    if {[dict exists $spare_pool sky130_fd_sc_hd__diode_2]} {
+        foreach entry [dict get $spare_pool sky130_fd_sc_hd__diode_2] {
+            if {![dict exists $taken [[lindex $entry 0] getName]]} {
+                lappend free [lindex $entry 0]
             }
         }
-        lassign [loads_center $loads] x y
-        set diode [take_spare sky130_fd_sc_hd__diode_2 $x $y 0 "the antenna rule on $name"]
-        connect_pin [$diode findITerm DIODE] $net
-        lappend diodes [$diode getName]
-        utl::info FLW 1242 "[$diode getName] on $name for the antenna rule."
     }
-    if {$found == 0} {
-        utl::error FLW 1225 "Antenna violations on nets that the change did not reroute."
+    set diode_candidates {}
+    set lengths {}
+    foreach entry $pins {
+        lassign $entry net pin_name layer excess pin
+        set candidates {}
+        foreach diode $free {
+            set length [distance $pin [inst_center $diode]]
+            if {$length <= $diode_reach} {
+                lappend candidates [list $length $diode]
+                lappend lengths $length
+            }
+        }
+        if {[llength $candidates] == 0} {
+            utl::error FLW 1236 [format "No free spare diode lies within %.0f um of %s, which breaks the antenna rule on %s." \
+                [expr {$diode_reach / double([$block getDbUnitsPerMicron])}] $pin_name $layer]
+        }
+        lappend diode_candidates [lsort -integer -index 0 $candidates]
+    }
+
+    # The least distance within which every pin gets a diode of its own
+    set lengths [lsort -integer -unique $lengths]
+    if {![match_diodes [lindex $lengths end]]} {
+        utl::error FLW 1237 [format "The free spare diodes within %.0f um serve only some of the %d pins over the antenna rule." \
+            [expr {$diode_reach / double([$block getDbUnitsPerMicron])}] [llength $pins]]
+    }
+    set low 0
+    set high [expr {[llength $lengths] - 1}]
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        if {[match_diodes [lindex $lengths $middle]]} {
+            set high $middle
+        } else {
+            set low [expr {$middle + 1}]
+        }
+    }
+    match_diodes [lindex $lengths $low]
+
+    dict for {diode index} $diode_owner {
+        lassign [lindex $pins $index] net pin_name layer excess pin
+        set spare [take_spare sky130_fd_sc_hd__diode_2 {*}[inst_center $diode] 0 "the antenna rule on [$net getName]"]
+        connect_pin [$spare findITerm DIODE] $net
+        lappend diodes [$spare getName]
+        utl::info FLW 1242 [format "%s on %s, %.1f um from %s, which has %.2f times the %s limit." [$spare getName] \
+            [$net getName] [expr {[distance $pin [inst_center $spare]] / double([$block getDbUnitsPerMicron])}] \
+            $pin_name $excess $layer]
     }
     set violations [route_changes]
 }
@@ -1175,7 +1343,11 @@ dict for {purpose count} $mends {
 puts "ECO spare buffers for mending: [expr {[llength $parts] ? [join $parts {, }] : "none"}]"
 puts "ECO identification: $identification_start -> $identification_end, bits flipped: [expr {[llength $flipped] ? [join $flipped {, }] : "none"}]"
 puts "ECO nets: [dict size $rerouted] rerouted, $pin_changes with other pins than the base"
-puts "ECO antenna rounds: $antenna_rounds[expr {[llength $diodes] ? ", diodes [join $diodes {, }]" : ""}]"
+if {$antenna_rounds > 0} {
+    puts "ECO antenna rounds: $antenna_rounds, violations [join $antenna_counts { -> }] -> 0, diodes [join $diodes {, }]"
+} else {
+    puts "ECO antenna rounds: 0"
+}
 puts "ECO router violations: $violations"
 puts "ECO instances: [dict size $start_insts] as in the base, none added, removed, moved, resized or swapped"
 write_db $::env(ECO_OUTPUT)

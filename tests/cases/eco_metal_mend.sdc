@@ -1,0 +1,15 @@
+# Planted misses on the new accumulate enable paths, which the metal-only stage must mend with spare buffers.
+
+# SETUP
+# Tighter than the routed path to the second enable, so that the stage moves the side loads of
+# its busiest net behind a spare buffer.
+set_max_delay 10.1 -to [get_pins {u_gain_fitter.fit_enable_1$_DFF_PP0_/D}]
+
+# HOLD
+# Longer than the shortest path to the first enable, so that a spare buffer goes in at its pin.
+set_min_delay 0.5 -to [get_pins {u_gain_fitter.fit_enable_0$_DFF_PP0_/D}]
+
+# LOAD
+# The pair flag's register gained loads from the new enable logic. A spare buffer beside it
+# must take them over.
+set_max_capacitance 0.015 [get_pins {u_gain_fitter.data_pair$_DFF_PP0_/Q}]
