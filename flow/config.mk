@@ -66,17 +66,20 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY = 0.55
 # Channels A to C keep little beside the SRAMs' capture and write cells, since every net
 # between them and the central channel takes one of the mouths' scarce vertical tracks (R06).
-export CENTRAL_DENSITY ?= 57
+# The central channel and the margins are held below the 60% limit: the placer fills them about
+# 8% over these figures (design plan, Speed grade at 90 MHz). Channel B at 22% or more left gcell
+# edges short at its south mouth.
+export CENTRAL_DENSITY ?= 55
 export CHANNEL_DENSITY ?= 12
-export MARGIN_DENSITY ?= 57
+export MARGIN_DENSITY ?= 54
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/placement.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_first_end.tcl
 # The second placement keeps the rows within 60 um of the accumulate enables, where the first one
-# put them, at 48%, so that they stay under the plan's 55% (run R09 had 58.2%).
+# put them, at 36%, so that they stay well under the plan's 55% (R09 had 58.2% at 48%).
 export ECO_ROOM_REACH = 60
-export ECO_ROOM_DENSITY = 44
+export ECO_ROOM_DENSITY = 36
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placement_end.tcl
 # Spare cells for metal-only changes: islands at the accumulate enables and the ring node's read
 # value, and a general group every 200 um along each channel and margin (design plan, Spare cells).
@@ -95,6 +98,10 @@ export SCAN_CHAINS = 8
 # the fixed capture flops. Cells of other units there put 54 more nets through channel A's
 # south mouth, which global routing left short of tracks (R18, R22).
 export UNIT_REGIONS = pass_in pass_out output channel_a_* channel_c_*
+# Depth in um of the pass-through stages' fences at the ends of the east margin. Each holds 72
+# flip-flops, and the rest of the east margin takes the lanes that the central channel has no
+# room for.
+export PASS_STAGE_DEPTH = 60
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -36,7 +36,7 @@ set north [$core yMax]
 # half holds no cell at global placement.
 set hub_a_mouth [um 60]
 set hub_c_mouth [um 110]
-set pass_end [um 150]
+set pass_end [um $::env(PASS_STAGE_DEPTH)]
 set output_width [um 30]
 set fitter_reach [um 100]
 set places [dict create \
