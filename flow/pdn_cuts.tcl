@@ -1,25 +1,33 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# MARGINS
-set core [$block getCoreArea]
-set west_margin_end [$core xMax]
-set east_margin_start [$core xMin]
+# MACRO COLUMNS
+set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        set west_margin_end [expr {min($west_margin_end, [$box xMin])}]
-        set east_margin_start [expr {max($east_margin_start, [$box xMax])}]
+        lappend columns [list [$box xMin] [$box xMax]]
     }
 }
 
-# TWO CUTS BESIDE THE FEED POINTS
-# The margins' met4 straps meet the chip's met5 straps next to the strap ends where the chip
-# feeds them, so their via4 take the central channel's current. One cut carried 2.62 mA there
-# (R15), over the technology LEF's 2.49 mA a cut. Each crossing in the margins gets two cuts
-# side by side instead. Their met4 pad of 2.78 um stays below the 3 um at which met4's wide
-# spacing applies, and the met5 pad stays inside the 1.6 um strap.
-set via [odb::dbVia_create $block via4_margin_1x2]
+proc over_column {columns x} {
+    foreach column $columns {
+        if {$x > [lindex $column 0] && $x < [lindex $column 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# TWO CUTS IN THE MARGINS AND CHANNELS
+# The met4 straps of the margins and of the channels between the macro columns run the full
+# height of the core, and their via4 carry most of the logic's current up to the met5 straps.
+# One cut there carried 2.62 mA beside a feed point in the margins (R15), and 2.39 mA in the
+# 54 um channel on R36's layout at the 90 MHz grade's power, against the technology LEF's
+# 2.49 mA a cut. Each of these crossings gets two cuts side by side instead. Their met4 pad of
+# 2.78 um stays below the 3 um at which met4's wide spacing applies, and the met5 pad stays
+# inside the 1.6 um strap.
+set via [odb::dbVia_create $block via4_channel_1x2]
 set params [$via getViaParams]
 $params setBottomLayer [$tech findLayer met4]
 $params setCutLayer [$tech findLayer via4]
@@ -60,7 +68,7 @@ foreach net_name {VDD VSS} {
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x > $west_margin_end && $x < $east_margin_start} {
+            if {[over_column $columns $x]} {
                 continue
             }
             set shape [$box getWireShapeType]
@@ -71,6 +79,6 @@ foreach net_name {VDD VSS} {
     }
 }
 if {$replaced == 0} {
-    utl::error FLW 935 "No single-cut via4 found in the margins."
+    utl::error FLW 935 "No single-cut via4 found in the margins or channels."
 }
-utl::info FLW 934 "Gave $replaced met4 to met5 crossings in the margins two via4 cuts."
+utl::info FLW 934 "Gave $replaced met4 to met5 crossings in the margins and channels two via4 cuts."
