@@ -958,6 +958,27 @@ proc mend_hold {path_end} {
 # A side load moves only with this much setup slack of its own. A load with less often leads
 # to the same endpoint over another branch, which the buffer's delay then makes the worst path.
 set setup_room 0.5
+
+# Takes a setup buffer back out: its loads return to the net and its input to its tie net.
+proc undo_buffer {net loads buffer tie purpose} {
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm $loads {
+        connect_pin $iterm $net
+    }
+    disconnect_pin [$buffer findITerm X]
+    connect_pin [$buffer findITerm A] $tie
+    dict unset ::touched [$output getName]
+    dict unset ::unrouted [$output getName]
+    odb::dbNet_destroy $output
+    dict unset ::taken [$buffer getName]
+    $buffer setDoNotTouch 1
+    set ::used_spares [lsearch -all -inline -not -exact $::used_spares $buffer]
+    dict incr ::mends [lindex $purpose 0] -1
+}
+
+# The nets on the path are tried by their count of loads to move, and a buffer that leaves the
+# endpoint worse is taken back before the next net is tried. Both sides of that comparison take
+# the placement estimate, also on the routes, whose extraction the next routed check renews.
 proc mend_setup {path_end} {
     set on_path {}
     foreach point [get_property $path_end points] {
@@ -966,8 +987,7 @@ proc mend_setup {path_end} {
             lappend on_path $iterm
         }
     }
-    set best ""
-    set best_count 0
+    set candidates {}
     foreach iterm $on_path {
         if {![$iterm isOutputSignal]} {
             continue
@@ -979,23 +999,41 @@ proc mend_setup {path_end} {
                 lappend others $load
             }
         }
-        if {[llength $others] > $best_count} {
-            set best [$iterm getNet]
-            set best_count [llength $others]
-            set best_loads $others
+        if {[llength $others] > 0} {
+            lappend candidates [list [llength $others] [$iterm getNet] $others]
         }
     }
-    set endpoint [get_full_name [get_property $path_end endpoint]]
-    if {$best eq ""} {
+    set pin [get_property $path_end endpoint]
+    set endpoint [get_full_name $pin]
+    if {[llength $candidates] == 0} {
         utl::error FLW 1221 "A new path to $endpoint is short of setup, and no net on it has loads to move off."
     }
-    set center [loads_center $best_loads]
-    set masters $::buffers
-    if {[find_spare sky130_fd_sc_hd__buf_4 {*}$center 0] ne ""} {
-        set masters sky130_fd_sc_hd__buf_4
+    estimate_parasitics -placement
+    set before [get_property $pin slack_max]
+    foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+        lassign $candidate count net loads
+        set center [loads_center $loads]
+        set masters $::buffers
+        if {[find_spare sky130_fd_sc_hd__buf_4 {*}$center 0] ne ""} {
+            set masters sky130_fd_sc_hd__buf_4
+        }
+        set purpose "setup to $endpoint"
+        set spare [find_spare $masters {*}$center 0]
+        if {$spare eq ""} {
+            utl::error FLW 1211 "No free spare [join $masters { or }] is left for $purpose."
+        }
+        set tie [[$spare findITerm A] getNet]
+        set buffer [take_spare [[$spare getMaster] getName] {*}[inst_center $spare] 0 $purpose]
+        buffer_loads $net $loads $buffer $purpose
+        estimate_parasitics -placement
+        set after [get_property $pin slack_max]
+        if {$after > $before} {
+            return
+        }
+        utl::info FLW 1245 [format "%s is taken back: %s went from %.3f to %.3f ns." [$buffer getName] $endpoint $before $after]
+        undo_buffer $net $loads $buffer $tie $purpose
+        estimate_parasitics -placement
     }
-    set buffer [take_spare $masters {*}$center 0 "setup to $endpoint"]
-    buffer_loads $best $best_loads $buffer "setup to $endpoint"
 }
 
 # The nets furthest over a limit are mended first, since they take the buffers nearest their

@@ -1,9 +1,5 @@
-# Planted misses on the new accumulate enable paths, which the metal-only stage must mend with spare buffers.
-
-# SETUP
-# Tighter than the routed path to the second enable, so that the stage moves the side loads of
-# its busiest net behind a spare buffer.
-set_max_delay 10.1 -to [get_pins {u_gain_fitter.fit_enable_1$_DFF_PP0_/D}]
+# Planted hold and load misses on the new accumulate enable paths, which the metal-only stage must
+# mend with spare buffers.
 
 # HOLD
 # Longer than the shortest path to the first enable, so that a spare buffer goes in at its pin.
