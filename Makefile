@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
+.PHONY: hidden-mcons ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -119,6 +119,14 @@ pin-plan:
 	test -n "$(PIN_PLAN_SOURCE)" || { echo "PIN_PLAN_SOURCE names no DEF"; exit 1; }
 	python3 flow/pin_plan.py $(PIN_PLAN_SOURCE) $(PIN_PLAN) --run $(PIN_PLAN_RUN) \
 		--command "make pin-plan PIN_PLAN_SOURCE=<the routed DEF of run $(PIN_PLAN_RUN)>"
+
+# HIDDEN CUTS
+# The mcon cuts that cells draw on a pin's li1 and their LEF leaves out, which the routing setup
+# keeps the router's own cuts away from (flow/mcon_blocks.tcl). The table is generated from the
+# kit's cell layouts and the platform's LEF and committed.
+hidden-mcons:
+	$(or $(PYTHON_EXE),python3) flow/hidden_mcons.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+		$(CELL_LEF) flow/hidden_mcons.tcl --command "make hidden-mcons"
 
 # RAIL CURRENT
 # Current in every met1 rail segment between its via stacks to the met4 straps, from the

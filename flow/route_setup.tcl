@@ -23,6 +23,8 @@ set_layer_rc -via via2 -resistance 3.41e-03
 set_layer_rc -via via3 -resistance 3.41e-03
 set_layer_rc -via via4 -resistance 0.38e-03
 
+source $::env(FLOW_SCRIPTS)/mcon_blocks.tcl
+
 # A tie cell that abuts some cells (o21ai_0, and3_1) breaks the kit's npc.2 spacing.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
