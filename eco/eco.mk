@@ -32,14 +32,18 @@ eco-sources: $(ECO_STAMP)
 
 # SYNTHESIS
 # Both revisions take the SRAM views from build/eco/views and never from the base flow's folder.
-# The patch is synthesized at 75 MHz, the netlist whose new cones set the base's spare set: at
-# 90 MHz synthesis maps the same enables onto or3_1 and and4b_1, which no spare provides. Sign-off
-# judges the routed change at both grades.
-ECO_SYNTH_SDC = constraints/roi_reducer_func.sdc
+# The patched RTL is synthesized twice. At the grade's constraints it gives the netlist that
+# sign-off proves the routed change against, built like the base's. At 75 MHz it gives the new
+# cones that the metal-only stage maps onto spares, since at 90 MHz synthesis maps the enables onto
+# or3_1 and and4b_1, which no spare provides. Against a 75 MHz netlist the routed change's
+# multipliers, which are the base's, stayed undecided in sign-off's equivalence (R42 of commit
+# b09668c).
+ECO_SPARE_SDC = constraints/roi_reducer_func.sdc
 
 eco-synth: eco-sources
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" \
-		FUNC_SDC=$(ECO_SYNTH_SDC)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth_spares RTL_FILES="$(ECO_RTL_FILES)" \
+		FUNC_SDC=$(ECO_SPARE_SDC)
 
 eco-synth-base:
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) SYNTH_DIR=$(ECO_DIR)/synth_base
