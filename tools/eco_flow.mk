@@ -2,6 +2,7 @@ ECO_BASE ?= build/flow
 ECO_BUILD ?= build/eco/flow
 ECO_THREADS ?= 4
 ECO_NETLIST ?= build/eco/synth/roi_reducer.v
+ECO_SPARE_NETLIST ?= build/eco/synth_spares/roi_reducer.v
 # The accumulate enables. The identification changes on its tie cells alone.
 ECO_REGISTERS = u_gain_fitter.fit_enable_0 u_gain_fitter.fit_enable_1
 ECO_SPARE_ISLANDS = fitter reference
@@ -48,6 +49,12 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
+# The netlist whose new cones the stage maps onto spares (eco/eco.mk, Synthesis).
+ECO_CONES = $(ECO_RESULTS)/eco_cones.v
+$(ECO_CONES): $(ECO_SPARE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
 $(ECO_RESULTS)/%.sdc: $(ECO_BASE_RESULTS)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
@@ -63,7 +70,7 @@ $(ECO_SCAN_RECORD): $(ECO_BASE_REPORTS)/scan_chains.txt
 # Spare gates, rewired tie cells and rerouted nets on the copy, with every cell, fill included,
 # where the base has it. The run's log keeps the summary lines that start with ECO.
 ECO_STAGE_LOG = $(ECO_LOGS)/5_4_eco_metal.log
-ECO_STAGE = ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
+ECO_STAGE = ECO_NETLIST=$(ECO_CONES) \
 	ECO_REGISTERS="$(ECO_REGISTERS)" ECO_SPARE_ISLANDS="$(ECO_SPARE_ISLANDS)" \
 	ECO_SLOW_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIB)" \
 	ECO_FAST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIB)" \
@@ -72,7 +79,7 @@ ECO_STAGE = ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=$(CURDIR)/flow
 ECO_METAL = laypnr -exit -no_init -threads $(ECO_THREADS) flow/eco_metal.tcl
 
-$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v \
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) \
 		flow/eco_metal.tcl flow/route_setup.tcl $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_DATABASE=$< ECO_OUTPUT=$@ $(ECO_STAGE) $(ECO_METAL) > $(ECO_STAGE_LOG) 2>&1 \
@@ -82,7 +89,7 @@ $(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESU
 # Without the islands the general groups hold no and2_1 or or4_1, so the stage must stop on a
 # missing spare and write nothing. With a spare moved by one site before its instance check, the
 # stage must stop there.
-eco-metal-bad: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+eco-metal-bad: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	mkdir -p $(ECO_WORK)/bad
 	! ECO_DATABASE=$< ECO_OUTPUT=$(ECO_WORK)/bad/5_3_fillcell.odb $(ECO_STAGE) ECO_SPARE_ISLANDS=none $(ECO_METAL) \
 		> $(ECO_WORK)/bad/eco_metal.log 2>&1
@@ -115,7 +122,7 @@ define eco_mend_run
 	test -s $(ECO_WORK)/$(1)/5_3_fillcell.odb
 endef
 
-ECO_MEND_INPUTS = $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+ECO_MEND_INPUTS = $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 
 eco-metal-mend: $(ECO_MEND_INPUTS) tests/cases/eco_metal_mend.sdc
 	$(call eco_mend_run,mend,tests/cases/eco_metal_mend.sdc)
@@ -134,7 +141,7 @@ eco-metal-mend-setup: $(ECO_MEND_INPUTS) tests/cases/eco_metal_mend_setup.sdc
 ECO_DIODES = $(ECO_WORK)/diodes
 ECO_DIODES_LOG = $(ECO_DIODES)/eco_metal.log
 
-eco-metal-diodes: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_RESULTS)/1_2_yosys.v $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
+eco-metal-diodes: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	rm -rf $(ECO_DIODES)
 	mkdir -p $(ECO_DIODES)
 	ECO_DATABASE=$< ECO_OUTPUT=$(ECO_DIODES)/5_3_fillcell.odb $(ECO_STAGE) ECO_REPORTS=$(ECO_DIODES) \
