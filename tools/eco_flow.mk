@@ -79,7 +79,7 @@ ECO_STAGE = ECO_NETLIST=$(ECO_CONES) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd FLOW_SCRIPTS=$(CURDIR)/flow
 ECO_METAL = laypnr -exit -no_init -threads $(ECO_THREADS) flow/eco_metal.tcl
 
-$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) \
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) $(ECO_RESULTS)/1_2_yosys.v \
 		flow/eco_metal.tcl flow/route_setup.tcl $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_DATABASE=$< ECO_OUTPUT=$@ $(ECO_STAGE) $(ECO_METAL) > $(ECO_STAGE_LOG) 2>&1 \
