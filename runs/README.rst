@@ -43,6 +43,12 @@ R34   global route, reference buffers    +1.226       0          +0.052     518 
 R35   routed, chain ends, central line   not read     n/a        n/a        0 edges    0      n/a        n/a
 R36   release, base with spares          +1.176       0          +0.077     0 edges    0      47,994     507,935
 R37   release, metal-only ECO, sign-off  +1.176       0          +0.079     n/a        0      47,994     507,935
+R38   routed at 11.111 ns, slack only    +0.572       0          +0.123     0 edges    n/a    n/a        n/a
+R39   routed, grade layout, sign-off     +0.162       0          +0.021     0 edges    2      50,586     514,789
+R40   release 1.3, base, 90 MHz          +0.165       0          +0.021     0 edges    0      50,587     514,791
+R41   release 1.3, base, 75 MHz          +2.387       0          +0.021     0 edges    0      50,587     514,791
+R42   release 1.3, ECO, 90 MHz           +0.164       0          +0.020     n/a        0      50,587     514,791
+R43   release 1.3, ECO, 75 MHz           +2.386       0          +0.020     n/a        0      50,587     514,791
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -89,3 +95,9 @@ R32 to R37 are release 1.2. R32's figures come from a whole sign-off run without
 failed global route first; R34's timing is the flow's own, on the filled layout of its fix. R36 and R37 come from
 ``make signoff`` on a clean checkout of commit e1fa4e7. R37 was not routed globally, since the metal-only ECO routes
 incrementally on R36's database, and its cells and area are R36's, since it adds none.
+R38 is the current RTL synthesized, placed and routed at 11.111 ns with release 1.2's flow and the ports from the
+I/O placer; its figures come from sign-off's slack check alone. R39 is the grade's layout judged by a whole
+sign-off run at 90 MHz; its DRC figure is the two markers of one merged mcon cut, which the routing setup now
+avoids. R40 to R43 are release 1.3 from ``make signoff`` on a clean checkout of commit df08390: R40 and R41 judge
+the same base at 90 and 75 MHz, and R42 and R43 the second revision. R42 and R43 were not routed globally, and
+their cells and area are the base's, since the metal-only change adds none.
