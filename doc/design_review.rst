@@ -10,12 +10,15 @@ at the outline and kept as patches, since no layout adopted them (R27 to R29). T
 the design plan or the interface specification. Of B-1 to B-6 only B-2 is made; the rest wait for a layout that
 adopts the cuts. Rows C-1 to C-4 come from a review of release 1.1 and call for a second revision made on the base's
 masks. Rows D-1 to D-7 come from a review of the plan's section on spare cells and metal-only changes by a reviewer
-who had no part in it, given only the requirements and the plan, before the base of release 1.2 was laid out.
+who had no part in it, given only the requirements and the plan, before the base of release 1.2 was laid out. Rows
+E-1 to E-8 come from a review of the plan's section on the 90 MHz speed grade by another reviewer who had no part in
+it, given the requirements, the architecture's grade section and the plan, after the placed runs R38 and R39 and
+before the release runs of the grade.
 
-Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass. The
-sign-off coverage run of R36 gave 99.0% of lines and 97.8% of branches, and the mutant check caught 26 of 30 mutants over all
-modules and 17 of 20 in control logic. Layout runs are named by their record in runs/. A run marked planned has not
-been made.
+Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass at 75
+and at 90 MHz. The sign-off coverage runs of R40 and R41 gave 99.03% of lines and 97.77% of branches, and their
+mutant checks caught 26 of 30 mutants over all modules and 17 of 20 in control logic. Layout runs are named by
+their record in runs/. A run marked planned has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +335,64 @@ been made.
      - Spares are the base's repair capacity for changes on frozen masks, the usual practice for a metal-only
        change, and the plan gives their reason and cost. They are named ``spare_*`` and counted apart.
      - The plan's cost table and R36's figures.
+   * - E-1
+     - The stage table and the decision to add no register stage come from R38, whose regions reach 60.2 to 60.5%
+       and whose ports were placed by the I/O placer, while R39, the layout with the grade's settings, was reported
+       only after placement with 0.2 points in hand. Moving rows into the east margin can lengthen the
+       wire-limited broadcast.
+     - high
+     - R39 was routed and judged whole at 90 MHz before the release: setup +0.162 ns, hold +0.021 ns, 0 router
+       violations, DRC failing on one merged mcon cut that the flow now avoids (R39). The
+       release runs judge the layout with every change of the grade at both grades.
+     - R39; R40 and R41 (``make signoff``), setup +0.165 and +2.387 ns; the floorplan and pin checks in CI.
+   * - E-2
+     - The port paths are not one flip-flop, a buffer and a wire: ``dma_live_tvalid`` uses 4.77 ns of its 5.41
+       ns routed, and ``cmp_tready`` 3.28 of 4.01 ns at placement, so the grade leaves about 0.6 ns there.
+     - medium
+     - The plan now states the fanout of the three inputs, about 34 flip-flops each, and that sign-off holds the
+       port registers' clock arrival within 2% of the period or 300 ps of the mean. In R39 ``cmp_tready`` is the
+       worst path of the block (+0.162 ns), behind a delay cell that the hold repair put on the input, and no RTL
+       change was made.
+     - R40: sign-off's ``slack`` and ``clocks`` (port skew) at 90 MHz.
+   * - E-3
+     - The crossing and reset-pin bounds read 13.333 ns, which at 11.111 ns lets crossing data settle 2.2 ns after
+       the receiver may load it.
+     - medium
+     - The grade's constraints bound the crossings and the raw reset pins to 11.111 ns, and the grade's sign-off
+       runs the bench, the gate simulations and the workload at 11.111 ns, with the ring clock at 50 ns.
+     - R40 and R42: ``constrained``, ``exceptions``, ``crossings``, ``bench`` and ``gatesim`` at 90 MHz.
+   * - E-4
+     - The second revision's new enable paths keep +2.754 ns at 13.333 ns, so about +0.53 ns at 11.111 ns, and
+       spare buffers cannot mend a miss from logic depth.
+     - low
+     - The stage ran on the grade's bases before the release: +0.788 ns on R38's layout, and +0.879 ns on R39's in
+       the run with planted hold and load misses, by its own extraction. Sign-off's own slack of the paths is
+       generated into the integration notes.
+     - R42 and R43: sign-off's slack of the new paths (integration notes, Timing and IR drop), +0.985 ns at
+       90 MHz.
+   * - E-5
+     - The SRAM read margin is 5.556 - 0.582 - 0.02 - 0.49 - 0.40 = 4.06 ns, not about 3.8 ns, and the
+       architecture's 3 ns holds only while ``dout0`` follows the falling edge by under 1.65 ns at ss.
+     - low
+     - Corrected, with that bound stated and the figure marked as an estimate.
+     - The plan, Speed grade at 90 MHz; R40's paths at the SRAM capture flip-flops (estimates).
+   * - E-6
+     - The 9.47 ns stage budget leaves out the 5% OCV that sign-off applies, so a stage of 9.3 ns by the
+       library passes the rule but needs about 9.77 ns at sign-off.
+     - low
+     - The plan states the budget with the derate in, about 9.0 ns without it.
+     - The plan, Stage budget; sign-off's ``slack``.
+   * - E-7
+     - The pin check's bad case moves one pin by 10 um, so a check with up to 9.99 um of tolerance would still
+       pass it, and a layer change, a wider shape or two swapped pins are never tried.
+     - low
+     - ``make pins-bad`` plants a move by one database unit, a move to met2, a shape 5 nm wider on each side and
+       two swapped bus pins, and the check must name each changed pin.
+     - ``make pins-bad`` in CI.
+   * - E-8
+     - Release 1.2 and the grade are different layouts and both read 0x524F4901 (0x524F4902 after the change),
+       so silicon cannot tell which base it holds.
+     - low
+     - No fix: the grade is a drop-in with release 1.2's function and register map, and keeps its ``ID`` and
+       spare set as the grade's definition asks. The chip tells the grades apart by its own part number.
+     - None.

@@ -16,7 +16,7 @@ Ports
 ================== ===== ====== ===================================================================
 Port               Dir   Width  Function
 ================== ===== ====== ===================================================================
-clk                in    1      core clock, 75 MHz
+clk                in    1      core clock, 75 MHz, or 90 MHz in the speed grade
 rst_n              in    1      core reset, active low, asynchronous assertion
 ring_clk           in    1      register ring clock, 20 MHz, asynchronous to ``clk``
 ring_rst_n         in    1      ring reset, active low, asynchronous assertion

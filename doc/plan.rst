@@ -862,6 +862,127 @@ gates. A ``nor4_1`` level takes 1.07 to 1.5 ns at ss_100C_1v60 and may drive abo
 20.15 fF limit, so the cone takes 2.3 to 2.8 ns. The base's path to the pixel registers' data inputs leaves the
 rest of the period.
 
+Speed grade at 90 MHz
+---------------------
+
+The block also ships as a 90 MHz grade: the same RTL, closed with ``clk`` at 11.111 ns at ss_100C_1v60, with every
+other figure as at 75 MHz. The grade is a drop-in for the same place on the chip, so it keeps release 1.2's outline,
+pins, macro places and the chip's met5 straps. One layout serves both grades. The flow and synthesis run at 11.111
+ns, and sign-off judges the same layout at 90 MHz (``roi_reducer_g90``) and at 75 MHz (``roi_reducer``), and the
+second revision likewise.
+
+Stage budget
+~~~~~~~~~~~~
+
+A stage between scan flip-flops at the slow corner has 11.111 - 0.40 - 0.75 - 0.49 = 9.47 ns of logic and wire as
+sign-off times it, with the 5% late derate on cells and wires, or about 9.0 ns without the derate. The port
+budgets stay in ns, since they are the outside paths' delays, so the inside share shrinks:
+
+======================================================== ========== =========== ==========
+Interface                                                Period, ns Outside, ns Inside, ns
+======================================================== ========== =========== ==========
+DMA stream inputs, ``tready`` and ``dma_shift_*`` out    11.111     5.3         5.41
+compositor outputs and ``cmp_tready``                    11.111     6.7         4.01
+``pt_in``                                                11.111     7.3         3.41
+``pt_out``                                               11.111     6.0         4.71
+======================================================== ========== =========== ==========
+
+Every port still meets a flip-flop near its pin, but two inputs also fan out: ``dma_live_tvalid`` and ``dma_ref_tvalid``
+load their skid buffers' 32-bit words, and ``cmp_tready`` moves the compositor skid buffer's word to its head, about
+34 flip-flops each. These are the paths of the grade that use most of their inside share (table below). The
+clock check of sign-off holds the registers on port paths within 2% of the period, or 300 ps, of the mean arrival.
+The crossings between ``clk`` and ``ring_clk`` and the raw reset pins are bounded by one period of the faster clock
+as at 75 MHz, so the grade's constraints bound them to 11.111 ns. The pass-through's middle cycle has 10.7 ns for
+its long wire. The SRAM read data have half of 11.111 ns after the falling edge, which leaves
+5.556 - 0.582 - 0.02 - 0.49 - 0.40 = 4.06 ns of margin at the capture flip-flop by the estimate under Timing
+budgets, and more than 3 ns as long as ``dout0`` follows the falling edge by less than 1.65 ns at ss_100C_1v60.
+
+Paths over the budget
+~~~~~~~~~~~~~~~~~~~~~
+
+R36's layout, synthesized and repaired for 13.333 ns, misses 11.111 ns by 1.046 ns on its worst path, ``live_pixel[0]``
+to lane 13's ``difference`` register, and on 550 endpoints in all (R38). The path spends 0.72 ns in the launching
+flip-flop, 1.35 ns in the broadcast to the lanes and 8.5 ns in lane 13's absolute difference, which synthesis at
+13.333 ns had mapped to a ripple of 11 full adders. Its cause is the mapping, not the depth of the function.
+
+The same RTL synthesized and placed at the grade's constraints, with scan flip-flops, clock gates, 5% OCV and the
+setup uncertainty, gives these stages, with the slack of each at global placement (ideal clocks, placement
+parasitics) and at sign-off after routing (R38):
+
+=================================================================== ============= ================ =====
+Stage                                                               Placed, ideal Routed, sign-off Cause
+=================================================================== ============= ================ =====
+``fit_enable`` to the fitter's first product stage (17 x 8 product) +1.05         +0.572           logic
+``dma_live_tvalid`` to the live skid buffer                         +1.98         +0.637           port
+``cmp_tready`` to the compositor skid buffer's head                 +1.13         +0.731           port
+stitch gain to the prediction's first product stage                 +1.13         +0.738           logic
+lane accumulate, ``sum`` to ``sum``                                 +1.21         +0.954           logic
+``live_pixel`` broadcast to the lanes' ``difference`` registers     +1.32         +1.116           wire
+=================================================================== ============= ================ =====
+
+The worst placed path keeps +1.04 ns (the stitch's reference pixel to its prediction's first product stage). No
+stage is over the budget at placement or after routing, so no register stage is added and the latency in cycles
+is that of release 1.2. The fitter's 16 x 16 products already take two stages, two 17 x 8 products and then their
+sum, which is why none of them reaches the 11.0 ns that one stage would take. Its worst stage, the enable that
+selects the operands, a fanout of about 100, and one 17 x 8 product, keeps 0.57 ns. The lane's 26-bit accumulate
+stays within one cycle with 0.95 ns to spare, and synthesis at 11.111 ns maps the lanes' absolute difference as a
+faster adder, which takes the broadcast path from -1.046 ns to +1.116 ns.
+
+Regions at the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 11.111 ns gives 41,225 cells against 38,581 at 13.333 ns, 1.8% more area, mostly in faster adders. At
+release 1.2's densities the central channel and the west margin then reach 60.2 to 60.5% (R38, with the ports
+still placed by the I/O placer). The budget for the grade moves room rather than cells:
+
+* the pass-through stages' fences shrink from 150 um to 60 um at the ends of the east margin, which frees about
+  18,000 um2 of rows there for the lanes that the central channel cannot hold
+* the blockages hold the central channel at 55% and the margins at 54%, where release 1.2 had 57%. The placer
+  fills every limited region about 8% over its figure, and at 54% in the central channel it finds no legal
+  placement at all
+* the rows within 60 um of the accumulate enables are held at 36%, so that the fitter's input stage stays well
+  under 55%
+* channel B stays at 12%. At 22% and more its south mouth left gcell edges short in global routing (R39)
+
+The placed grade layout then reads (floorplan check, R39):
+
+=============================================== ===============
+Regions                                         Density
+=============================================== ===============
+central channel, west margin to channel C       58.6 to 59.8%
+west margin, south and north                    58.2%
+east margin, south and north                    56.5 to 57.1%
+central channel, channel B and east margin      56.2%, 53.9%
+channels A and C                                7.2 to 8.0%
+channel B, south and north                      13.0 to 13.1%
+within 60 um of the accumulate enables          50.5%
+=============================================== ===============
+
+Every region is under 60%, but the central channel and the west margin have less than half a point in hand, and
+no setting tried gave more. The outline is full where the datapath can reach. The fitter's input stage has 4.5
+points for the second revision, which adds no cell, since it is a metal-only change on spares.
+
+Pins
+~~~~
+
+Every layout places its ports from the pin plan ``flow/pin_plan.def``, generated by ``flow/pin_plan.py`` from R36's
+routed DEF. It holds the die, the rows, the eight macros at their places and every pin with its layer and shape.
+The floorplan places each port from it and fixes it, so the I/O placer leaves it. The project's check
+(``make pins``, ``tests/pins/check_pin_plan.py``) compares every port of a layout with the plan, and fails on
+``dma_ref_tlast`` moved by 10 um (``make pins-bad``). Sign-off's ``[frozen]`` table compares pins, pin order,
+outline and the macros' places with the plan at both grades.
+
+Grid current at the grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power grows about with the clock, and sign-off takes each SRAM at 6 mW. R36's layout timed with the
+grade's workload draws 97.8 mW in place of 81.7 mW, and the single via4 cut where the 54 um channel's VSS strap
+meets the met5 strap at 983.67 um then carries 2.39 mA, 96% of the technology LEF's 2.49 mA (R39). Every crossing
+of a met4 strap of the margins or channels with a met5 strap now gets two cuts side by side, as the margins did
+since R19, within the same 2.78 um met4 pad. On a grade layout with that change the highest via4 current is 1.91
+mA a cut (77%), at a single cut between the macro rows above c3, and every other layer stays at 36% of its limit
+or less. The met5 straps and the met4 pitch are unchanged.
+
 Measured figures
 ----------------
 
@@ -871,8 +992,9 @@ each, and R04 gives the clock trees and the timing behind them in both modes at 
 parasitics. R05 to R08 are the global routes of the first floorplan that overflowed, and R09 the first routed
 layout with a whole sign-off run.
 
-The release runs R36 (base) and R37 (second revision, metal-only) come from ``make signoff`` on a clean checkout.
-They route with no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics of the base:
+The release runs of release 1.2, R36 (base) and R37 (second revision, metal-only), come from ``make signoff`` on a
+clean checkout. They route with no violation and pass DRC and LVS, and sign-off reads, on extracted parasitics of
+the base:
 
 * setup slack +1.176 ns in functional mode at ss_100C_1v60 and hold slack +0.077 ns at worst (shift mode,
   ff_n40C_1v95)
@@ -887,10 +1009,17 @@ ss_100C_1v60 and +0.360 ns of hold at ff_n40C_1v95 by the ECO stage's extraction
 read +1.408 ns and +0.104 ns with 46,296 cells and no spares, and release 1.0's R20 and R21 +1.572 ns and +0.074 ns
 with 47,759 cells on the same floorplan without the fences of channels A and C.
 
+The 90 MHz grade's release runs R40 to R43 come from ``make signoff`` on a clean checkout of commit df08390. The
+base at 90 MHz (R40) reads setup slack +0.165 ns (``cmp_tready`` to the compositor skid buffer), hold slack +0.021 ns
+(shift mode, ff_n40C_1v95), 50,587 placed cells of 514,791 um2, 99.4 mW in the workload at 11.111 ns and a static IR
+drop of 1.64% on VDD with the SRAMs at 6 mW, and via4 carries at most 1.93 mA a cut (78%). R41 to R43 judge the
+same base at 75 MHz and the second revision at both grades (integration notes, Timing and IR drop).
+
 The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
 datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, R10 to R12 and R27 to R29, under
 Horizontal tracks in the central channel). A die of the outline's area at this height, 1,978.74 um wide, lacked
 tracks in the mouths and margins instead (R17). So the die is 2,065.68 x 1,667.36 um with a 295.63 um central
-channel, 1.24:1, and the cells start at 38.5% of the core outside the macros, 39.1% with the spares. The clock tree is the tree builder's
-own, because a trunk drawn from the floorplan cost more clock power and hold buffers than it saved in latency (R13).
+channel, 1.24:1, and the cells start at 38.5% of the core outside the macros, 39.1% with the spares and 39.7% with
+the 90 MHz grade's netlist. The clock tree is the tree builder's own, because a trunk drawn from the floorplan cost
+more clock power and hold buffers than it saved in latency (R13).
 Where the measured figures differ from the estimates in this plan, the measured figures stand.

@@ -583,3 +583,38 @@ alone in every frame of ``eco_reference`` and the reference pixel alone in every
 No run combines pixels at 0 or 65,535 with stalls, abandons or resets inside a frame, since the cases of those runs
 have none. The results above come from the RTL and the synthesized netlist. Sign-off's gate-level simulation of
 the second revision's routed netlist, all twelve runs, passed in the release runs R37, R31 and R21 (and before them in R16).
+
+Speed grade at 90 MHz
+---------------------
+
+The 90 MHz grade has the same RTL, bench, vectors and second revision as release 1.2, and only its layout and
+constraints are new (design plan, Speed grade at 90 MHz). Its sign-off configurations ``roi_reducer_g90`` and
+``roi_reducer_g90_eco`` read design files that ``make`` writes from ``design.json`` and ``eco/design.json`` with
+``clk`` at 11.111 ns, so their bench, coverage, mutant, gate-level and workload runs all run at 90 MHz, with
+``ring_clk`` at 50 ns. The 75 MHz configurations judge the same layouts at 13.333 ns, so both revisions are
+simulated at both clocks on their routed netlists. The bench is locked, and the grade adds no run to it.
+
+The second revision's patch is synthesized twice. The metal-only stage maps the new cones of its 75 MHz netlist
+onto spares, whose kinds were chosen from it, and sign-off's ``equiv`` proves the routed change against its 90 MHz
+netlist, which is built like the base's. Against the 75 MHz netlist that proof left 93 registers of the fitter's
+multipliers undecided in a first release run on commit b09668c, since the routed change holds the base's 90 MHz
+multipliers.
+
+No RTL changed, so the workload still takes 75,892 cycles at 75 MHz and 75,895 at 90 MHz, where the ring's
+handshakes land on other core cycles (limit 90,000), and the 1024 x 1024 frame with sixteen
+tiles 691,056 cycles, 7.68 ms at 90 MHz (``make frame-1024``, in the release run). The second revision's RTL patch,
+its bench patch and its four faults apply to the RTL unchanged, and the four faults are run in both of its
+configurations.
+
+The grade adds these checks of its own:
+
+* ``make pins`` compares every port of a layout with the pin plan (design plan, Pins) and runs in CI on the placed
+  design and in ``make signoff`` on the routed base. ``make pins-bad`` plants four least changes, a move by one
+  database unit, another layer, a shape 5 nm wider on each side and two swapped bus pins, and the check must fail
+  on each and name the pins changed.
+* Sign-off's frozen check compares pins, pin order, outline and the macros' places of both grades' base with the
+  pin plan.
+* ``make eco-metal-mend`` runs the metal-only stage with planted hold and load misses on the new enable paths, which
+  it must mend with spare buffers and leave met on the routes. ``make eco-metal-mend-setup`` plants a setup miss
+  and ``make eco-metal-diodes`` antenna violations with the router's cure off. Neither passes, and both stand in
+  signoff/pending with their figures.
