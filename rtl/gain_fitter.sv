@@ -115,6 +115,7 @@ module gain_fitter (
   logic        [46:0] sum_xx;
   logic        [46:0] sum_xy;
 
+  logic               previous_clock;
   logic        [15:0] g_prev;
   logic signed [18:0] o_prev;
 
@@ -141,7 +142,7 @@ module gain_fitter (
   assign prefetch_address = (prefetching ? row_base : next_base) + 9'(first_word);
   assign row_address = row_base + 9'(first_word) + 9'(word_count) + 9'(odd_shift);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
       scanning <= 1'b0;
       prefetching <= 1'b0;
@@ -177,7 +178,7 @@ module gain_fitter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
       rescan_tile_read <= 1'b0;
       rescan_tile_address <= '0;
@@ -207,7 +208,7 @@ module gain_fitter (
 
   // READ AND CAPTURE
   // Read data is in the capture flops two cycles after its address leaves here.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pair <= 1'b0;
       read_row_macro <= '0;
@@ -242,7 +243,8 @@ module gain_fitter (
   end
 
   // CLOCK GATES
-  assign pipeline_enable = rescan_busy;
+  // The rescan's addresses, reads and products run from the start request until the last sum is taken.
+  assign pipeline_enable = rescan_start || rescan_busy;
   assign sum_enable = frame_start || enable_0_stage_3 || enable_1_stage_3;
 
   clock_gate u_pipeline_gate (
@@ -429,7 +431,16 @@ module gain_fitter (
   );
 
   // PREVIOUS FIT
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Only a completed frame or a new full-field frame loads the previous fit, on a gate of its own.
+  clock_gate u_previous_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (full_field || commit),
+    .test_enable (test_enable),
+    .gated_clock (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock or negedge rst_n) begin
     if (!rst_n) begin
       g_prev <= UNIT_GAIN;
       o_prev <= '0;

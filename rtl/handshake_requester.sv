@@ -5,6 +5,7 @@ module handshake_requester #(
 ) (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             test_enable,
   input  logic             start,        // pulse, or held high for back-to-back transfers
   output logic             request,
   input  logic             acknowledge,  // from the answering domain
@@ -18,8 +19,9 @@ module handshake_requester #(
   logic pending;
   logic raise;
   logic load;
+  logic data_clock;
 
-  // Acknowledge synchronizer
+  // ACKNOWLEDGE SYNCHRONIZER
   // It resets to 1, so an acknowledge left over from before a reset of this side must first be seen low.
   sync_2ff #(
     .RESET_VALUE (1'b1)
@@ -30,7 +32,7 @@ module handshake_requester #(
     .data_out (acknowledge_synced)
   );
 
-  // Request control
+  // REQUEST CONTROL
   // A new request waits for two low samples of the acknowledge. After a reset shorter than the minimum, the
   // answer to a request cut short can still be on its way, and one low sample would let a new request take it.
   assign raise = pending && !request && !acknowledge_synced && !acknowledge_last;
@@ -54,11 +56,19 @@ module handshake_requester #(
     end
   end
 
-  // Received word
+  // RECEIVED WORD
   // Loaded on the rising edge of the synchronized acknowledge only, when the holding register has settled.
+  clock_gate u_data_gate (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clock (data_clock)
+  );
+
   generate
     if (CLEAR_DATA) begin : g_cleared
-      always_ff @(posedge clock or negedge reset_n) begin
+      always_ff @(posedge data_clock or negedge reset_n) begin
         if (!reset_n) begin
           data <= '0;
         end else if (load) begin
@@ -66,7 +76,7 @@ module handshake_requester #(
         end
       end
     end else begin : g_kept
-      always_ff @(posedge clock) begin
+      always_ff @(posedge data_clock) begin
         if (load) begin
           data <= hold_data;
         end

@@ -4,6 +4,7 @@ module handshake_sender #(
 ) (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             test_enable,
   input  logic             request,    // from the requesting domain
   output logic             acknowledge,
   input  logic [WIDTH-1:0] data,
@@ -12,8 +13,9 @@ module handshake_sender #(
 
   logic request_synced;
   logic capture;
+  logic hold_clock;
 
-  // Request synchronizer
+  // REQUEST SYNCHRONIZER
   sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
@@ -23,7 +25,7 @@ module handshake_sender #(
     .data_out (request_synced)
   );
 
-  // Acknowledge follows the request
+  // ACKNOWLEDGE
   assign capture = request_synced && !acknowledge;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -34,9 +36,17 @@ module handshake_sender #(
     end
   end
 
-  // Holding register
+  // HOLDING REGISTER
   // No reset clears it, so a reset of this side alone never changes a word that the other side may be loading.
-  always_ff @(posedge clock) begin
+  clock_gate u_hold_gate (
+    .clock       (clock),
+    .reset_n     (reset_n),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
     if (capture) begin
       hold_data <= data;
     end

@@ -2,6 +2,7 @@
 module output_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -23,17 +24,19 @@ module output_stream (
 
   // The stitch pipeline sees a registered ready, so cmp_tready only reaches the two entries here.
   skid_buffer #(
-    .WIDTH (34)
+    .WIDTH               (34),
+    .IN_VALID_REGISTERED (1'b1)
   ) u_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .hold      (1'b0),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .in_data   ({in_last, in_user, in_data}),
-    .out_valid (cmp_tvalid),
-    .out_ready (cmp_tready),
-    .out_data  ({buffered_last, buffered_user, cmp_tdata})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .hold        (1'b0),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .in_data     ({in_last, in_user, in_data}),
+    .out_valid   (cmp_tvalid),
+    .out_ready   (cmp_tready),
+    .out_data    ({buffered_last, buffered_user, cmp_tdata})
   );
 
   // Side-band bits are held low between beats, since the data entries have no reset

@@ -4,6 +4,7 @@ module register_ring #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        snapshot_request,
   output logic        snapshot_done,
 
@@ -93,6 +94,7 @@ module register_ring #(
   ) u_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .test_enable    (test_enable),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -107,6 +109,7 @@ module register_ring #(
   ring_registers u_registers (
     .ring_clk          (ring_clk),
     .ring_rst_n        (ring_rst_n),
+    .test_enable       (test_enable),
     .read_address      (read_address),
     .read_data         (read_data),
     .write_enable      (write_enable),
@@ -156,6 +159,7 @@ module register_ring #(
   ) u_configuration_sender (
     .clock       (ring_clk),
     .reset_n     (ring_rst_n),
+    .test_enable (test_enable),
     .request     (configuration_request),
     .acknowledge (configuration_acknowledge),
     .data        (ring_configuration),
@@ -180,6 +184,7 @@ module register_ring #(
   ) u_configuration_requester (
     .clock       (clk),
     .reset_n     (rst_n),
+    .test_enable (test_enable),
     .start       (snapshot_start),
     .request     (configuration_request),
     .acknowledge (configuration_acknowledge),
@@ -222,6 +227,7 @@ module register_ring #(
   ) u_status_sender (
     .clock       (clk),
     .reset_n     (rst_n),
+    .test_enable (test_enable),
     .request     (status_request),
     .acknowledge (status_acknowledge),
     .data        (core_status),
@@ -235,6 +241,7 @@ module register_ring #(
   ) u_status_requester (
     .clock       (ring_clk),
     .reset_n     (ring_rst_n),
+    .test_enable (test_enable),
     .start       (1'b1),
     .request     (status_request),
     .acknowledge (status_acknowledge),

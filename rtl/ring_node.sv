@@ -4,6 +4,7 @@ module ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_enable,
 
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
@@ -37,6 +38,8 @@ module ring_node #(
   logic [7:0]  packet_address;
   logic [15:0] high_word;
   logic [31:0] read_value;
+  logic        command_clock;
+  logic        high_word_clock;
 
   // INPUT STAGE
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -62,7 +65,15 @@ module ring_node #(
   assign addressed_1 = !data_1[14] && (data_1[13:8] == NODE_NUMBER);
 
   // PACKET STATE
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  clock_gate u_command_gate (
+    .clock       (ring_clk),
+    .reset_n     (ring_rst_n),
+    .enable      (command_1),
+    .test_enable (test_enable),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       packet_served <= 1'b0;
       packet_write <= 1'b0;
@@ -75,11 +86,23 @@ module ring_node #(
   // The read value is taken as the command word passes, whether or not the packet is served.
   assign read_address = data_1[7:0];
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge command_clock) begin
     if (command_1) begin
       packet_address <= data_1[7:0];
       read_value <= read_data;
     end
+  end
+
+  // High data word
+  clock_gate u_high_word_gate (
+    .clock       (ring_clk),
+    .reset_n     (ring_rst_n),
+    .enable      (high_1),
+    .test_enable (test_enable),
+    .gated_clock (high_word_clock)
+  );
+
+  always_ff @(posedge high_word_clock) begin
     if (high_1) begin
       high_word <= data_1;
     end

@@ -2,6 +2,7 @@
 module ring_registers (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_enable,
 
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
@@ -42,11 +43,20 @@ module ring_registers (
   logic [8:0]  alpha_field;
   logic [2:0]  seam_shift_field;
   logic [4:0]  unused_write_data;
+  logic        configuration_clock;
 
   assign unused_write_data = write_data[31:27];
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  clock_gate u_configuration_gate (
+    .clock       (ring_clk),
+    .reset_n     (ring_rst_n),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clock (configuration_clock)
+  );
+
+  always_ff @(posedge configuration_clock or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       width <= 11'd256;
       height <= 11'd256;

@@ -204,6 +204,7 @@ module roi_reducer #(
   stream_input u_stream_input (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .dma_live_tdata  (dma_live_tdata),
     .dma_live_tvalid (dma_live_tvalid),
     .dma_live_tuser  (dma_live_tuser),
@@ -231,6 +232,7 @@ module roi_reducer #(
   tile_loader u_tile_loader (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .frame_start     (frame_start),
     .load_enable     (load_enable),
     .stitch_enable   (stitch_enable),
@@ -431,25 +433,27 @@ module roi_reducer #(
   );
 
   output_stream u_output_stream (
-    .clk        (clk),
-    .rst_n      (core_reset_n),
-    .in_valid   (stitch_out_valid),
-    .in_ready   (stitch_out_ready),
-    .in_data    (stitch_out_data),
-    .in_user    (stitch_out_user),
-    .in_last    (stitch_out_last),
-    .cmp_tdata  (cmp_tdata),
-    .cmp_tvalid (cmp_tvalid),
-    .cmp_tuser  (cmp_tuser),
-    .cmp_tlast  (cmp_tlast),
-    .cmp_tready (cmp_tready),
-    .empty      (output_empty)
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .test_enable (scan_en),
+    .in_valid    (stitch_out_valid),
+    .in_ready    (stitch_out_ready),
+    .in_data     (stitch_out_data),
+    .in_user     (stitch_out_user),
+    .in_last     (stitch_out_last),
+    .cmp_tdata   (cmp_tdata),
+    .cmp_tvalid  (cmp_tvalid),
+    .cmp_tuser   (cmp_tuser),
+    .cmp_tlast   (cmp_tlast),
+    .cmp_tready  (cmp_tready),
+    .empty       (output_empty)
   );
 
   // CONTROL
   sequencer u_sequencer (
     .clk                   (clk),
     .rst_n                 (core_reset_n),
+    .test_enable           (scan_en),
     .snapshot_request      (snapshot_request),
     .snapshot_done         (snapshot_done),
     .configured_tile_count (configured_tile_count),
@@ -514,6 +518,7 @@ module roi_reducer #(
   ) u_register_ring (
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .test_enable       (scan_en),
     .snapshot_request  (snapshot_request),
     .snapshot_done     (snapshot_done),
     .width             (width),

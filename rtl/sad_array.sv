@@ -45,6 +45,7 @@ module sad_array #(
   end
 
   logic        start;
+  logic        search_clock;
   logic        running;
   logic        buffer_select;
 
@@ -102,7 +103,18 @@ module sad_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SEARCH CLOCK
+  // Every register and gate of the search and its reduction is behind this gate, which is open from the start
+  // request to the last reduction cycle, so it covers every finer enable below it.
+  clock_gate u_search_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (search_start || search_busy),
+    .test_enable (test_enable),
+    .gated_clock (search_clock)
+  );
+
+  always_ff @(posedge search_clock) begin
     if (start) begin
       buffer_select <= search_buffer;
     end
@@ -112,7 +124,7 @@ module sad_array #(
   search_schedule #(
     .LANES (LANES)
   ) u_schedule (
-    .clk              (clk),
+    .clk              (search_clock),
     .rst_n            (rst_n),
     .start            (start),
     .running          (running),
@@ -141,7 +153,7 @@ module sad_array #(
 
   // FEEDS
   clock_gate u_tap_gate (
-    .clock       (clk),
+    .clock       (search_clock),
     .reset_n     (rst_n),
     .enable      (running),
     .test_enable (test_enable),
@@ -222,7 +234,7 @@ module sad_array #(
 
     // The shadow entry holds between preloads, so it shifts on a gated clock instead of through a hold mux.
     clock_gate u_shadow_gate (
-      .clock       (clk),
+      .clock       (search_clock),
       .reset_n     (rst_n),
       .enable      (shift),
       .test_enable (test_enable),
@@ -240,7 +252,7 @@ module sad_array #(
     assign shadow[lane] = shadow_entry;
 
     sad_lane u_lane (
-      .clk              (clk),
+      .clk              (search_clock),
       .rst_n            (rst_n),
       .test_enable      (test_enable),
       .lane_valid       (lane_valid[lane]),
@@ -281,7 +293,7 @@ module sad_array #(
   assign sad_equal = lane_sad[0] == winner_sad;
   assign position_less = {lane_round[0], chain_lane} < {winner_round, winner_lane};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     if (chain_read && (chain_lane == 5'd0 || sad_less)) begin
       winner_sad <= lane_sad[0];
       winner_round <= lane_round[0];
@@ -298,7 +310,7 @@ module sad_array #(
 
   // VECTOR
   // The dy index, candidate / 17, is taken as (candidate * 241) / 4096, which is exact below candidate 289.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     if (winner_done) begin
       winner_candidate <= 9'(winner_round) * 9'(LANES) + 9'(winner_lane);
     end
@@ -309,7 +321,7 @@ module sad_array #(
 
   assign winner_column = 5'(winner_candidate - {winner_row, 4'd0} - 9'(winner_row));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clock) begin
     if (split_done) begin
       vector_dx <= winner_column - 5'd8;
       vector_dy <= winner_row - 5'd8;

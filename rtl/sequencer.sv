@@ -2,6 +2,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Configuration snapshot
   output logic        snapshot_request,
@@ -131,6 +132,13 @@ module sequencer (
   logic [4:0] previous_median_dx;
   logic [4:0] previous_median_dy;
 
+  logic       buffer_update;
+  logic       buffer_state_clock;
+  logic       counter_clock;
+  logic       vector_clock;
+  logic       median_clock;
+  logic       status_clock;
+
   // FRAME CONDITIONS
   // The loader flags a tuser offered while the frame is in progress. The one-cycle SHIFT state takes it in the
   // next cycle, which stays within the four cycles allowed.
@@ -234,23 +242,41 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // In SOLVE, SHIFT and STITCH the next state is never IDLE or START and no buffer changes, so the clock stops.
+  assign buffer_update = !((state == SOLVE) || (state == SHIFT) || (state == STITCH));
+
+  clock_gate u_buffer_state_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (buffer_update),
+    .test_enable (test_enable),
+    .gated_clock (buffer_state_clock)
+  );
+
+  always_ff @(posedge buffer_state_clock or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
       buffer_state[0] <= EMPTY;
       buffer_state[1] <= EMPTY;
       buffer_mode_0 <= 2'd0;
       buffer_mode_1 <= 2'd0;
+    end else if (buffer_update) begin
+      buffer_state[0] <= buffer_state_next[0];
+      buffer_state[1] <= buffer_state_next[1];
+      buffer_mode_0 <= buffer_state_next[0][1:0];
+      buffer_mode_1 <= buffer_state_next[1][1:0];
+    end
+  end
+
+  // Frame state and unit enables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
       load_enable <= 1'b0;
       stitch_enable <= 1'b0;
       live_discard <= 1'b0;
       stitch_active <= 1'b0;
     end else begin
       state <= state_next;
-      buffer_state[0] <= buffer_state_next[0];
-      buffer_state[1] <= buffer_state_next[1];
-      buffer_mode_0 <= buffer_state_next[0][1:0];
-      buffer_mode_1 <= buffer_state_next[1][1:0];
       load_enable <= (state_next == TILES);
       stitch_enable <= (state_next == STITCH) || ((state_next == ABANDON) && stitch_active);
       live_discard <= (state_next == IDLE) || (state_next == DRAIN) || (state_next == ABANDON);
@@ -274,8 +300,6 @@ module sequencer (
       stitch_abandon <= 1'b0;
       toggle_seen <= 1'b0;
       tile_count <= 5'd1;
-      frames_done <= 16'd0;
-      frames_abandoned <= 16'd0;
     end else begin
       snapshot_request <= (state == IDLE) && (state_next == SNAPSHOT);
       frame_start <= (state_next == START);
@@ -289,7 +313,24 @@ module sequencer (
       if (state_next == START) begin
         tile_count <= configured_tile_count;
       end
-      // The counters follow their registered event pulses, which keeps the state decode off the carry chain
+    end
+  end
+
+  // FRAME COUNTERS
+  // The counters follow their registered event pulses, which keeps the state decode off the carry chain
+  clock_gate u_counter_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (commit || abandon_event),
+    .test_enable (test_enable),
+    .gated_clock (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_done <= 16'd0;
+      frames_abandoned <= 16'd0;
+    end else begin
       if (commit) begin
         frames_done <= frames_done + 16'd1;
       end
@@ -360,8 +401,17 @@ module sequencer (
     end
   end
 
-  // Tile vectors wait here for their rescan
-  always_ff @(posedge clk) begin
+  // TILE VECTORS
+  // Held from the search until the rescan
+  clock_gate u_vector_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (vector_valid || rescan_go),
+    .test_enable (test_enable),
+    .gated_clock (vector_clock)
+  );
+
+  always_ff @(posedge vector_clock) begin
     if (vector_valid && !search_buffer) begin
       vector_0 <= {vector_dy, vector_dx};
     end
@@ -373,27 +423,24 @@ module sequencer (
     end
   end
 
-  // MEDIAN AND SHIFT
+  // MEDIAN
   // A frame without an unambiguous tile keeps the previous median, so its shift is zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_median_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (median_valid || (state == START) || (state == DRAIN)),
+    .test_enable (test_enable),
+    .gated_clock (median_clock)
+  );
+
+  always_ff @(posedge median_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_median_dx <= 5'd0;
       frame_median_dy <= 5'd0;
       frame_no_vector <= 1'b0;
       previous_median_dx <= 5'd0;
       previous_median_dy <= 5'd0;
-      dma_shift_valid <= 1'b0;
-      dma_shift_dx <= 6'd0;
-      dma_shift_dy <= 6'd0;
-      status_g <= 16'd0;
-      status_degenerate <= 1'b0;
-      status_no_vector <= 1'b0;
-      status_o <= 19'd0;
-      status_median_dx <= 5'd0;
-      status_median_dy <= 5'd0;
     end else begin
-      dma_shift_valid <= (state_next == SHIFT);
-
       if (median_valid) begin
         frame_median_dx <= median_none ? previous_median_dx : median_dx;
         frame_median_dy <= median_none ? previous_median_dy : median_dy;
@@ -407,17 +454,45 @@ module sequencer (
         previous_median_dx <= frame_median_dx;
         previous_median_dy <= frame_median_dy;
       end
+    end
+  end
 
-      if ((state == SOLVE) && (state_next == SHIFT)) begin
-        dma_shift_dx <= {frame_median_dx[4], frame_median_dx} - {previous_median_dx[4], previous_median_dx};
-        dma_shift_dy <= {frame_median_dy[4], frame_median_dy} - {previous_median_dy[4], previous_median_dy};
-        status_g <= g;
-        status_degenerate <= degenerate;
-        status_no_vector <= frame_no_vector;
-        status_o <= o;
-        status_median_dx <= frame_median_dx;
-        status_median_dy <= frame_median_dy;
-      end
+  // SHIFT AND STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dma_shift_valid <= 1'b0;
+    end else begin
+      dma_shift_valid <= (state_next == SHIFT);
+    end
+  end
+
+  clock_gate u_status_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      ((state == SOLVE) && solve_done),
+    .test_enable (test_enable),
+    .gated_clock (status_clock)
+  );
+
+  always_ff @(posedge status_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      dma_shift_dx <= 6'd0;
+      dma_shift_dy <= 6'd0;
+      status_g <= 16'd0;
+      status_degenerate <= 1'b0;
+      status_no_vector <= 1'b0;
+      status_o <= 19'd0;
+      status_median_dx <= 5'd0;
+      status_median_dy <= 5'd0;
+    end else if ((state == SOLVE) && (state_next == SHIFT)) begin
+      dma_shift_dx <= {frame_median_dx[4], frame_median_dx} - {previous_median_dx[4], previous_median_dx};
+      dma_shift_dy <= {frame_median_dy[4], frame_median_dy} - {previous_median_dy[4], previous_median_dy};
+      status_g <= g;
+      status_degenerate <= degenerate;
+      status_no_vector <= frame_no_vector;
+      status_o <= o;
+      status_median_dx <= frame_median_dx;
+      status_median_dy <= frame_median_dy;
     end
   end
 

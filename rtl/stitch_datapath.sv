@@ -57,6 +57,8 @@ module stitch_datapath (
 
   logic               gate_enable;
   logic               datapath_clock;
+  logic               configuration_clock;
+  logic               position_clock;
   logic [DEPTH-1:0]   beat_valid;
   logic [DEPTH-1:0]   beat_user;
   logic [DEPTH-1:0]   beat_last;
@@ -114,7 +116,16 @@ module stitch_datapath (
   endfunction
 
   // CONFIGURATION
-  always_ff @(posedge clk) begin
+  // The settings follow their sources until the stitch pass starts and hold during it, when the sources are still.
+  clock_gate u_configuration_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (!active),
+    .test_enable (test_enable),
+    .gated_clock (configuration_clock)
+  );
+
+  always_ff @(posedge configuration_clock) begin
     last_column <= 10'((width - 11'd2) >> 1);
     last_row <= height - 11'd1;
     region_x0 <= roi_x0;
@@ -160,7 +171,15 @@ module stitch_datapath (
   assign line_end = column == last_column;
   assign frame_end = line_end && (row == last_row);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (frame_start || active || abandon || last_in),
+    .test_enable (test_enable),
+    .gated_clock (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
     if (!rst_n) begin
       column <= '0;
       row <= '0;

@@ -45,6 +45,7 @@ module tile_buffer (
   logic [8:0]  tile_address;
   logic        tile_accessed;
   logic        tile_clock;
+  logic        tile_capture_clock;
   logic [31:0] tile_read_data;
   logic [31:0] capture_tile;
 
@@ -52,6 +53,7 @@ module tile_buffer (
   logic [8:0]  window_macro_address [3];
   logic [2:0]  window_accessed;
   logic [2:0]  window_clock;
+  logic [2:0]  window_capture_clock;
   logic [31:0] window_read_data [3];
   logic [31:0] capture_window_0;
   logic [31:0] capture_window_1;
@@ -90,7 +92,8 @@ module tile_buffer (
   end
 
   // CLOCK GATES
-  // Each macro's clock runs in the cycle of its access and in the next, when its capture flops take the read data.
+  // Each macro's clock runs only in its access cycles, because the macro's Liberty charges every edge of
+  // clk0 whether or not it is selected. Its capture flops take the read data on their own gate one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_accessed <= 1'b0;
@@ -104,34 +107,36 @@ module tile_buffer (
   clock_gate u_tile_gate (
     .clock       (clk),
     .reset_n     (rst_n),
-    .enable      (tile_enable || tile_accessed),
+    .enable      (tile_enable),
     .test_enable (test_enable),
     .gated_clock (tile_clock)
   );
 
-  clock_gate u_window_gate_0 (
+  clock_gate u_tile_capture_gate (
     .clock       (clk),
     .reset_n     (rst_n),
-    .enable      (window_enable[0] || window_accessed[0]),
+    .enable      (tile_accessed),
     .test_enable (test_enable),
-    .gated_clock (window_clock[0])
+    .gated_clock (tile_capture_clock)
   );
 
-  clock_gate u_window_gate_1 (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (window_enable[1] || window_accessed[1]),
-    .test_enable (test_enable),
-    .gated_clock (window_clock[1])
-  );
+  for (genvar macro = 0; macro < 3; macro++) begin : g_window_gate
+    clock_gate u_window_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (window_enable[macro]),
+      .test_enable (test_enable),
+      .gated_clock (window_clock[macro])
+    );
 
-  clock_gate u_window_gate_2 (
-    .clock       (clk),
-    .reset_n     (rst_n),
-    .enable      (window_enable[2] || window_accessed[2]),
-    .test_enable (test_enable),
-    .gated_clock (window_clock[2])
-  );
+    clock_gate u_capture_gate (
+      .clock       (clk),
+      .reset_n     (rst_n),
+      .enable      (window_accessed[macro]),
+      .test_enable (test_enable),
+      .gated_clock (window_capture_clock[macro])
+    );
+  end
 
   // MACROS
   sram_512x32 u_tile (
@@ -176,19 +181,19 @@ module tile_buffer (
 
   // CAPTURE FLOPS
   // Read data goes straight from the macro pins into these flops, which stand at the pins.
-  always_ff @(posedge tile_clock) begin
+  always_ff @(posedge tile_capture_clock) begin
     capture_tile <= tile_read_data;
   end
 
-  always_ff @(posedge window_clock[0]) begin
+  always_ff @(posedge window_capture_clock[0]) begin
     capture_window_0 <= window_read_data[0];
   end
 
-  always_ff @(posedge window_clock[1]) begin
+  always_ff @(posedge window_capture_clock[1]) begin
     capture_window_1 <= window_read_data[1];
   end
 
-  always_ff @(posedge window_clock[2]) begin
+  always_ff @(posedge window_capture_clock[2]) begin
     capture_window_2 <= window_read_data[2];
   end
 

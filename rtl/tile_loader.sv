@@ -2,6 +2,7 @@
 module tile_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Sequencer
   input  logic        frame_start,
@@ -128,6 +129,15 @@ module tile_loader (
   logic        ref_error;
   logic        user_error;
   logic [8:0]  error_sum;
+  logic        new_error;
+
+  // Clock gates
+  logic        tile_left_clock;
+  logic        port_position_clock;
+  logic        live_clock;
+  logic        reference_clock;
+  logic        stitch_counter_clock;
+  logic        error_clock;
 
   // PORT ADMISSION
   // A beat counts as accepted when it enters the input buffer, so the holds keep out every live beat that the
@@ -153,9 +163,6 @@ module tile_loader (
       next_pending <= 1'b0;
       port_tuser <= 1'b0;
       early_start <= 1'b0;
-      tile_left <= 14'd0;
-      port_column <= 10'd0;
-      port_row <= 11'd0;
       ref_frame <= 1'b0;
     end else begin
       live_occupancy <= live_occupancy + {1'b0, live_accept} - {1'b0, live_pop};
@@ -165,9 +172,6 @@ module tile_loader (
         first_admitted <= next_pending;
         next_pending <= 1'b0;
         early_start <= 1'b0;
-        tile_left <= {tile_count, 9'd0} - {12'd0, live_occupancy};
-        port_column <= 10'd0;
-        port_row <= 11'd0;
         ref_frame <= 1'b1;
       end else begin
         if (early_now || port_done) begin
@@ -185,15 +189,50 @@ module tile_loader (
         if (frame_accept) begin
           first_admitted <= 1'b1;
         end
-        if (frame_accept && !tile_admitted) begin
-          tile_left <= tile_left - 14'd1;
-        end else if (frame_accept && (port_column == last_column)) begin
-          port_column <= 10'd0;
-          port_row <= port_row + 11'd1;
-        end else if (frame_accept) begin
-          port_column <= port_column + 10'd1;
-        end
       end
+    end
+  end
+
+  // Tile beats, then frame position
+  // The enables leave out the port's tvalid, which reaches the gates too late.
+  clock_gate u_tile_left_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (frame_start || (port_frame && live_port_ready && !tile_admitted)),
+    .test_enable (test_enable),
+    .gated_clock (tile_left_clock)
+  );
+
+  always_ff @(posedge tile_left_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_left <= 14'd0;
+    end else if (frame_start) begin
+      tile_left <= {tile_count, 9'd0} - {12'd0, live_occupancy};
+    end else if (frame_accept && !tile_admitted) begin
+      tile_left <= tile_left - 14'd1;
+    end
+  end
+
+  clock_gate u_port_position_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (frame_start || (port_frame && live_port_ready && tile_admitted)),
+    .test_enable (test_enable),
+    .gated_clock (port_position_clock)
+  );
+
+  always_ff @(posedge port_position_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      port_column <= 10'd0;
+      port_row <= 11'd0;
+    end else if (frame_start) begin
+      port_column <= 10'd0;
+      port_row <= 11'd0;
+    end else if (frame_accept && tile_admitted && (port_column == last_column)) begin
+      port_column <= 10'd0;
+      port_row <= port_row + 11'd1;
+    end else if (frame_accept && tile_admitted) begin
+      port_column <= port_column + 10'd1;
     end
   end
 
@@ -230,23 +269,37 @@ module tile_loader (
   // LIVE COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      live_free <= 2'b00;
+    end else if (frame_start) begin
+      live_free <= 2'b11;
+    end else begin
+      live_free <= (live_free & ~live_complete) | buffer_release;
+    end
+  end
+
+  // The live gate also clocks the live word and its address.
+  clock_gate u_live_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (frame_start || (load_enable && live_valid && live_free[live_buffer])),
+    .test_enable (test_enable),
+    .gated_clock (live_clock)
+  );
+
+  always_ff @(posedge live_clock or negedge rst_n) begin
+    if (!rst_n) begin
       live_tile <= 5'd0;
       live_beat <= 9'd0;
-      live_free <= 2'b00;
       live_started <= 1'b0;
     end else if (frame_start) begin
       live_tile <= 5'd0;
       live_beat <= 9'd0;
-      live_free <= 2'b11;
       live_started <= 1'b0;
-    end else begin
-      live_free <= (live_free & ~live_complete) | buffer_release;
-      if (live_take) begin
-        live_started <= 1'b1;
-        live_beat <= live_beat + 9'd1;
-        if (live_tile_end) begin
-          live_tile <= live_tile + 5'd1;
-        end
+    end else if (live_take) begin
+      live_started <= 1'b1;
+      live_beat <= live_beat + 9'd1;
+      if (live_tile_end) begin
+        live_tile <= live_tile + 5'd1;
       end
     end
   end
@@ -254,12 +307,30 @@ module tile_loader (
   // REFERENCE COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ref_free <= 2'b00;
+    end else if (frame_start) begin
+      ref_free <= 2'b11;
+    end else begin
+      ref_free <= (ref_free & ~ref_complete) | buffer_release;
+    end
+  end
+
+  // The reference gate also clocks the window word, its macro and its address.
+  clock_gate u_reference_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (frame_start || (load_enable && ref_valid && ref_free[ref_buffer])),
+    .test_enable (test_enable),
+    .gated_clock (reference_clock)
+  );
+
+  always_ff @(posedge reference_clock or negedge rst_n) begin
+    if (!rst_n) begin
       ref_tile <= 5'd0;
       ref_column <= 5'd0;
       ref_row <= 6'd0;
       ref_select <= 2'd0;
       ref_base <= 9'd0;
-      ref_free <= 2'b00;
       ref_waiting <= 1'b0;
     end else if (frame_start) begin
       ref_tile <= 5'd0;
@@ -267,36 +338,40 @@ module tile_loader (
       ref_row <= 6'd0;
       ref_select <= 2'd0;
       ref_base <= 9'd0;
-      ref_free <= 2'b11;
       ref_waiting <= 1'b1;
-    end else begin
-      ref_free <= (ref_free & ~ref_complete) | buffer_release;
-      if (ref_take) begin
-        ref_waiting <= 1'b0;
-        if (!ref_line_end) begin
-          ref_column <= ref_column + 5'd1;
-        end else if (ref_tile_end) begin
-          ref_column <= 5'd0;
-          ref_row <= 6'd0;
+    end else if (ref_take) begin
+      ref_waiting <= 1'b0;
+      if (!ref_line_end) begin
+        ref_column <= ref_column + 5'd1;
+      end else if (ref_tile_end) begin
+        ref_column <= 5'd0;
+        ref_row <= 6'd0;
+        ref_select <= 2'd0;
+        ref_base <= 9'd0;
+        ref_tile <= ref_tile + 5'd1;
+      end else begin
+        ref_column <= 5'd0;
+        ref_row <= ref_row + 6'd1;
+        if (ref_select == WINDOW_LAST_MACRO) begin
           ref_select <= 2'd0;
-          ref_base <= 9'd0;
-          ref_tile <= ref_tile + 5'd1;
+          ref_base <= ref_base + WINDOW_ROW_WORDS;
         end else begin
-          ref_column <= 5'd0;
-          ref_row <= ref_row + 6'd1;
-          if (ref_select == WINDOW_LAST_MACRO) begin
-            ref_select <= 2'd0;
-            ref_base <= ref_base + WINDOW_ROW_WORDS;
-          end else begin
-            ref_select <= ref_select + 2'd1;
-          end
+          ref_select <= ref_select + 2'd1;
         end
       end
     end
   end
 
   // STITCH COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stitch_counter_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (frame_start || stitch_valid),
+    .test_enable (test_enable),
+    .gated_clock (stitch_counter_clock)
+  );
+
+  always_ff @(posedge stitch_counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       last_column <= 10'd0;
       last_row <= 11'd0;
@@ -340,12 +415,20 @@ module tile_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    live_address <= live_beat;
-    live_word <= live_data;
-    window_select <= ref_select;
-    window_address <= ref_base + {4'd0, ref_column};
-    window_word <= ref_data;
+  // Words and addresses load only with a take, because the buffers use them only under the write strobe that follows.
+  always_ff @(posedge live_clock) begin
+    if (live_take) begin
+      live_address <= live_beat;
+      live_word <= live_data;
+    end
+  end
+
+  always_ff @(posedge reference_clock) begin
+    if (ref_take) begin
+      window_select <= ref_select;
+      window_address <= ref_base + {4'd0, ref_column};
+      window_word <= ref_data;
+    end
   end
 
   // STREAM ERRORS
@@ -353,17 +436,33 @@ module tile_loader (
   assign ref_error_next = (ref_take && (ref_last != ref_line_end)) || (stitch_take && (ref_last != stitch_line_end));
   assign user_error_next = (ref_take && ref_user && !ref_waiting) || (stitch_take && ref_user);
   assign error_sum = {1'b0, stream_errors} + {8'd0, live_error} + {8'd0, ref_error} + {8'd0, user_error};
+  assign new_error = live_error || ref_error || user_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_error <= 1'b0;
       ref_error <= 1'b0;
       user_error <= 1'b0;
-      stream_errors <= 8'd0;
     end else begin
       live_error <= live_error_next;
       ref_error <= ref_error_next;
       user_error <= user_error_next;
+    end
+  end
+
+  // Error count
+  clock_gate u_error_gate (
+    .clock       (clk),
+    .reset_n     (rst_n),
+    .enable      (new_error),
+    .test_enable (test_enable),
+    .gated_clock (error_clock)
+  );
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_errors <= 8'd0;
+    end else if (new_error) begin
       stream_errors <= error_sum[8] ? 8'hFF : error_sum[7:0];
     end
   end
