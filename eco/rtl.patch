@@ -50,7 +50,7 @@
  );
  
 -  localparam logic [31:0] IDENTIFICATION = 32'h524F_4901;
-+  localparam logic [31:0] IDENTIFICATION = 32'h524F_4902;
++  localparam logic [31:0] IDENTIFICATION = 32'h524F_4904;
  
    logic [31:0] identification;
  

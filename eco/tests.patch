@@ -5,7 +5,7 @@
    localparam logic [7:0] ADDRESS_SHIFT = 8'h13;
    localparam logic [7:0] ADDRESS_ERRORS = 8'h14;
 -  localparam logic [31:0] ID_VALUE = 32'h524F4901;
-+  localparam logic [31:0] ID_VALUE = 32'h524F4902;
++  localparam logic [31:0] ID_VALUE = 32'h524F4904;
  
    // PORTS
    logic        clk;
