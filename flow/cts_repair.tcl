@@ -32,6 +32,14 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT INPUT BUFFERS
+# Each input port's buffer keeps its cell, so that hold repair delays only the loads whose hold
+# needs it. A resized port buffer delays every load of the port, and on cmp_tready that delay
+# fell on the setup paths into the compositor skid buffer's data (R40).
+set port_buffers [get_cells -quiet input*]
+set_dont_touch $port_buffers
+utl::info FLW 977 "Held [llength $port_buffers] input port buffers."
+
 repair_timing_helper
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

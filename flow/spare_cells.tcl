@@ -10,7 +10,7 @@ set core [$block getCoreArea]
 set fitter_set {
     nand4_1 40 nor4_1 28 or4_1 14 nor2_1 4 and2_1 4 nand3_1 4
     a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 4 nor3_1 4 and4_1 4 inv_1 4 mux2_1 4
-    buf_2 48 buf_4 16 sdfrtp_1 4 diode_2 8
+    buf_2 48 buf_4 16 sdfrtp_1 4 diode_2 32
 }
 set ring_set {
     nand2_1 4 nor2_1 4 a22oi_1 4 a21oi_1 2 o21ai_0 2 inv_1 4 buf_2 4 mux2_1 4 nand4_1 2 nor4_1 2
