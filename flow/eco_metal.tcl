@@ -9,20 +9,32 @@ foreach library $::env(ECO_FAST_LIBS) {
     read_liberty -corner fast $library
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/route_setup.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set corners {slow fast}
+file mkdir $::env(ECO_REPORTS)
 
 # EXTRACTION
-# The kit's maximum rules with sign-off's cut resistances, as in the slew ECO. The cut values
-# are set only while the extraction runs, so that the written database keeps the platform's.
-define_process_corner -ext_model_index 0 max
+# Each corner is extracted as sign-off extracts it, the slow one with the kit's maximum rules and
+# the fast one with its minimum rules, both with sign-off's cut resistances. The cut values are
+# set only while the extraction runs, so that the written database keeps the platform's.
+# The placement estimate takes its wire values from the last extraction, and the mending below
+# judges setup by that estimate, so the maximum rules go last.
+set min_rules [string map {.max. .min.} $::env(ECO_RCX_RULES)]
+if {$min_rules eq $::env(ECO_RCX_RULES) || ![file exists $min_rules]} {
+    utl::error FLW 1238 "No minimum extraction rules lie beside $::env(ECO_RCX_RULES) for the fast corner."
+}
+set rcx_rules [list fast $min_rules slow $::env(ECO_RCX_RULES)]
+
+proc read_wires {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(ECO_REPORTS)/eco_metal_$corner.spef
+    }
+}
+
 proc extract_wires {} {
     set tech [ord::get_db_tech]
     set saved {}
@@ -31,10 +43,15 @@ proc extract_wires {} {
         lappend saved $cut [$cut getResistance]
         $cut setResistance $ohms
     }
-    extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX_RULES)
+    foreach {corner rules} $::rcx_rules {
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(ECO_REPORTS)/eco_metal_$corner.spef
+    }
     foreach {cut ohms} $saved {
         $cut setResistance $ohms
     }
+    read_wires
 }
 
 proc report_design_slack {title} {
@@ -50,6 +67,20 @@ proc report_design_slack {title} {
 }
 
 extract_wires
+
+# CONSTRAINTS
+# The stage drops FLOW_TEST_PINS_FREE, so that the SDC holds test_mode and scan_en at 0 as in
+# sign-off's functional mode. Left free, test_mode reaches the ring registers' SET_B through the
+# reset bypass, a recovery path that no mode of sign-off times.
+# The SDC is read after the extraction, so that it picks its port reference registers from the
+# routed clock arrivals as sign-off does. The wires are read once more after it, since the timer
+# prices a load set after them only then.
+unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_wires
+
 report_design_slack before
 
 # STARTING POINT
