@@ -252,7 +252,7 @@ pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
 		openroad -exit -no_init -no_splash flow/pictures.tcl > $(PICTURE_DIR)/log.txt 2>&1 || { tail -5 $(PICTURE_DIR)/log.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad
+ci: model-test signoff-ci gate-tests gate-tests-bad flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad
 
 clean:
 	rm -rf build/*
