@@ -322,9 +322,9 @@ def test_base_revision_counts_every_pair():
 def test_id_tells_the_revisions_apart():
     assert model.RoiReducer().read(model.ID) == 0x524F4901
     second = model.RoiReducer(model.ECO)
-    assert second.read(model.ID) == 0x524F4902
+    assert second.read(model.ID) == 0x524F4904
     second.reset_ring()
-    assert second.read(model.ID) == 0x524F4902
+    assert second.read(model.ID) == 0x524F4904
 
 
 def test_unknown_revision_is_refused():
