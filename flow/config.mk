@@ -68,12 +68,14 @@ export PLACE_DENSITY = 0.55
 # between them and the central channel takes one of the mouths' scarce vertical tracks (R06).
 # The central channel and the margins are held below the 60% limit: the placer fills them about
 # 8% over these figures (design plan, Speed grade at 90 MHz). Channel B at 22% or more left gcell
-# edges short at its south mouth. Channel B takes the cells that the clock gates add, at 16%
-# (design plan, Power recovery).
-export CENTRAL_DENSITY ?= 55
+# edges short at its south mouth. The clock gates' cells took pieces of the central channel and
+# the west margin over 60%, so the central channel is held lower, and channel B and the east
+# margin, which the placer leaves below its budget, take the rest (design plan, Power recovery).
+export CENTRAL_DENSITY ?= 54.3
 export CHANNEL_DENSITY ?= 12
-export CHANNEL_B_DENSITY ?= 16
+export CHANNEL_B_DENSITY ?= 19
 export MARGIN_DENSITY ?= 54
+export EAST_MARGIN_DENSITY ?= 56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/placement.tcl

@@ -41,6 +41,20 @@ set_dont_touch $port_buffers
 utl::info FLW 977 "Held [llength $port_buffers] input port buffers."
 
 repair_timing_helper
+
+# SHIFT MODE HOLD
+# In shift mode the tester drives ring_clk in phase with clk, so the crossings' request,
+# acknowledge and holding registers are timed between the two trees. The gates on the ring's
+# registers move its mean arrival, which the delay above follows, so hold is repaired once more
+# with the shift constraints before the functional ones are read back.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

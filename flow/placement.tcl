@@ -32,10 +32,16 @@ lappend x_cuts [$core xMax]
 for {set index 0} {$index < [llength $x_cuts] - 1} {incr index} {
     set low [lindex $x_cuts $index]
     set high [lindex $x_cuts [expr {$index + 1}]]
-    limit_density $low $central_y $high $north_y $::env(CENTRAL_DENSITY)
+    set central $::env(CENTRAL_DENSITY)
+    set margin $::env(MARGIN_DENSITY)
+    if {$index == [llength $x_cuts] - 2} {
+        set central $::env(EAST_MARGIN_DENSITY)
+        set margin $::env(EAST_MARGIN_DENSITY)
+    }
+    limit_density $low $central_y $high $north_y $central
     if {$index == 0 || $index == [llength $x_cuts] - 2} {
-        limit_density $low [$core yMin] $high $central_y $::env(MARGIN_DENSITY)
-        limit_density $low $north_y $high [$core yMax] $::env(MARGIN_DENSITY)
+        limit_density $low [$core yMin] $high $central_y $margin
+        limit_density $low $north_y $high [$core yMax] $margin
     } elseif {$index % 2 == 0} {
         set percent $::env(CHANNEL_DENSITY)
         if {$index == 4 && [info exists ::env(CHANNEL_B_DENSITY)]} {

@@ -8,8 +8,8 @@ set core [$block getCoreArea]
 # gates of the accumulate-enable change as synthesis maps it, and adds the other small gates
 # that its cones have taken; the general group serves later fixes anywhere.
 set fitter_set {
-    nand4_1 40 nor4_1 28 or4_1 14 nor2_1 4 and2_1 4 nand3_1 4
-    a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 4 nor3_1 4 and4_1 4 inv_1 4 mux2_1 4
+    nand4_1 40 nor4_1 28 or4_1 18 nor2_1 6 and2_1 4 nand3_1 4 and3_1 6 or3_1 4 nor3b_1 4 a311oi_1 4
+    a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 6 nor3_1 4 and4_1 4 inv_1 4 mux2_1 4
     buf_2 48 buf_4 16 sdfrtp_1 4 diode_2 32
 }
 set ring_set {
@@ -20,6 +20,9 @@ set general_set {
     inv_2 1 buf_2 2 buf_4 1 nand2_1 1 nor2_1 1 nand4_1 1 nor4_1 1 a21oi_1 1 o21ai_0 1 mux2_1 1
     xor2_1 1 sdfrtp_1 1 diode_2 1
 }
+# Groups in channels A to C also hold buffers for the long nets from the capture flip-flops in
+# channels A and C to the fitter, which a change of the fitter reads (R47, R48).
+set capture_buffers {buf_2 6 buf_4 2}
 set ::spare_tie_loads 12
 set ::spare_scan_enable [[$block findBTerm scan_en] getNet]
 set pitch [expr {round($::env(SPARE_GROUP_PITCH) * $dbu)}]

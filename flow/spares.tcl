@@ -68,14 +68,20 @@ lappend edges [$core xMax]
 set clock_net [[$block findBTerm clk] getNet]
 set groups 0
 set cells 0
+set strip 0
 foreach {west east} $edges {
     set x [expr {($west + $east) / 2}]
+    set group_set $general_set
+    if {$strip >= 1 && $strip <= 3} {
+        set group_set [concat $general_set $capture_buffers]
+    }
+    incr strip
     foreach {south north} [list [$core yMin] $central_south $central_north [$core yMax]] {
         set count [expr {max(1, round(double($north - $south) / $pitch))}]
         set step [expr {($north - $south) / $count}]
         for {set index 0} {$index < $count} {incr index} {
             set y [expr {$south + $step / 2 + $index * $step}]
-            incr cells [spare_group g$groups $general_set $clock_net 0 $x $y [expr {20 * $dbu}]]
+            incr cells [spare_group g$groups $group_set $clock_net 0 $x $y [expr {20 * $dbu}]]
             incr groups
         }
     }
