@@ -954,14 +954,12 @@ proc loads_center {loads} {
     return [list $x $y]
 }
 
-# Returns what stands in the way, or nothing once the buffer is in.
+# Returns what stands in the way, or nothing once the buffer is in. On a long net a buffer at the
+# driver only moves the long wire to its own output, so the spare nearest a point 40% of the way
+# from the driver to the loads' centre is taken first, where it stands nearer the loads than the
+# driver does, and the spare nearest the driver otherwise.
 proc mend_limit {net} {
     set source [pin_center [driver_iterm $net]]
-    set spare [find_spare $::buffers {*}$source 0]
-    if {$spare eq ""} {
-        return "no free spare buffer is left"
-    }
-    set reach [distance $source [inst_center $spare]]
     set loads {}
     set farthest 0
     foreach iterm [$net getITerms] {
@@ -970,6 +968,19 @@ proc mend_limit {net} {
             set farthest [expr {max($farthest, [distance $source [pin_center $iterm]])}]
         }
     }
+    lassign $source source_x source_y
+    lassign [loads_center $loads] center_x center_y
+    set target_x [expr {$source_x + 0.4 * ($center_x - $source_x)}]
+    set target_y [expr {$source_y + 0.4 * ($center_y - $source_y)}]
+    set spare [find_spare $::buffers $target_x $target_y 0]
+    if {$spare eq "" || [distance [inst_center $spare] [list $center_x $center_y]]
+            >= [distance $source [list $center_x $center_y]]} {
+        set spare [find_spare $::buffers {*}$source 0]
+    }
+    if {$spare eq ""} {
+        return "no free spare buffer is left"
+    }
+    set reach [distance $source [inst_center $spare]]
     if {$reach >= $farthest} {
         return [format "the nearest free spare buffer to its driver stands %.1f um away, beyond all its loads" \
             [expr {$reach / double([$::block getDbUnitsPerMicron])}]]
@@ -1112,9 +1123,26 @@ proc mend {problems} {
 set estimate_share 0.7
 estimate_parasitics -placement
 set problems [check_changes estimate $estimate_share]
+# After three rounds, nets that are over the estimate's share but under the limit itself are left
+# to the check on the routes, like those with no buffer within reach.
 for {set round 0} {[dict size $problems] > 0} {incr round} {
     if {$round == 3} {
-        utl::error FLW 1222 "Three rounds of spare buffers left the change short: $problems"
+        set over_limit 0
+        if {[dict exists $problems limit]} {
+            foreach {name excess} [dict get $problems limit] {
+                if {[lindex $excess 1] > 0} {
+                    set over_limit 1
+                }
+            }
+        }
+        if {$over_limit || [dict exists $problems setup] || [dict exists $problems hold]} {
+            utl::error FLW 1222 "Three rounds of spare buffers left the change short: $problems"
+        }
+        foreach {name excess} [dict get $problems limit] {
+            dict set ::unmended $name 1
+            utl::info FLW 1246 "$name is over the estimate's share of a limit after three rounds and is left to the routed check."
+        }
+        break
     }
     mend $problems
     estimate_parasitics -placement

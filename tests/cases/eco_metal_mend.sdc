@@ -3,9 +3,9 @@
 
 # HOLD
 # Longer than the shortest path to the first enable, so that a spare buffer goes in at its pin.
-set_min_delay 0.5 -to [get_pins {u_gain_fitter.fit_enable_0$_DFF_PP0_/D}]
+set_min_delay 0.8 -to [get_pins {u_gain_fitter.fit_enable_0$_DFF_PP0_/D}]
 
 # LOAD
 # The pair flag's register gained loads from the new enable logic. A spare buffer beside it
 # must take them over.
-set_max_capacitance 0.015 [get_pins {u_gain_fitter.data_pair$_DFF_PP0_/Q}]
+set_max_capacitance 0.009 [get_pins {u_gain_fitter.data_pair$_DFF_PP0_/Q}]
