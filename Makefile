@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: hidden-mcons ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
+.PHONY: capture-clocks hidden-mcons ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -199,7 +199,7 @@ signoff-base: vectors build/design_g90.json flow-final
 # on a database without the fitter island's spares, and must mend planted setup, hold and load
 # misses with spares alone. Its spare-diode round is tried by eco-metal-diodes, which does not
 # pass yet (signoff/pending).
-signoff-eco: eco-vectors build/eco/design_g90.json eco-flow eco-metal-bad eco-metal-mend eco-checks eco-equiv
+signoff-eco: eco-vectors build/eco/design_g90.json eco-flow eco-metal-bad eco-metal-mend eco-metal-diodes eco-checks eco-equiv
 	signoff run signoff/roi_reducer_g90_eco.toml --record
 	signoff run signoff/roi_reducer_eco.toml --record
 	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer_g90_eco RAIL_DEF=$(ECO_DEF) \
@@ -215,10 +215,10 @@ handoff-all:
 # of each revision at each grade, from its sign-off report and IR results, for the integration
 # notes, and the new enable path's slack from the second revision's sign-off timing. The RUN
 # variables name the runs in runs/ that they belong to.
-G90_BASE_RUN ?= R40
-BASE_RUN ?= R41
-G90_ECO_RUN ?= R42
-ECO_RUN ?= R43
+G90_BASE_RUN ?= R49
+BASE_RUN ?= R50
+G90_ECO_RUN ?= R51
+ECO_RUN ?= R52
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SIGNOFF_TABLES = \
 	roi_reducer_g90:g90_base:$(G90_BASE_RUN):base roi_reducer:base:$(BASE_RUN):base \
@@ -233,8 +233,64 @@ signoff-tables:
 	done
 	python3 doc/tables/enable_slack.py build/signoff/roi_reducer_g90_eco build/signoff/roi_reducer_eco \
 		--names $(G90_ECO_RUN) $(ECO_RUN) --output doc/tables/eco_enable_slack.rst
+	$(MAKE) --no-print-directory power-gates
+	python3 doc/tables/power_by_unit.py build/signoff/roi_reducer_g90 --run $(G90_BASE_RUN) \
+		--passes build/power/gates.log --output doc/tables/power_by_unit_g90.rst
+	python3 doc/tables/power_by_unit.py build/signoff/roi_reducer --run $(BASE_RUN) --output doc/tables/power_by_unit.rst
+	$(MAKE) --no-print-directory capture-clocks
+	$(MAKE) --no-print-directory port-delays
 	mkdir -p build/checks
 	$(MAKE) --no-print-directory wire-budget-routed mask-layers
+
+# Clock arrival at the macros' clk0 and at their capture flip-flops, which have gates of their own,
+# on the 90 MHz base's sign-off database and extraction at both corners.
+CAPTURE_FOLDER = build/signoff/roi_reducer_g90
+capture-clocks:
+	mkdir -p build/checks
+	for corner in ff_n40C_1v95 ss_100C_1v60; do \
+		CAPTURE_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+		CAPTURE_DATABASE=$(CAPTURE_FOLDER)/layout/final.odb CAPTURE_SPEF=$(CAPTURE_FOLDER)/parasitics/$$corner.spef \
+		CAPTURE_SDC=$(FUNC_SDC) CAPTURE_CORNER=$$corner CAPTURE_OUTPUT=build/checks/capture_$$corner.txt \
+		openroad -exit -no_init flow/capture_clocks.tcl > build/checks/capture_$$corner.log 2>&1 \
+		|| { tail -5 build/checks/capture_$$corner.log; exit 1; }; \
+	done
+	python3 doc/tables/capture_clocks.py build/checks/capture_ff_n40C_1v95.txt build/checks/capture_ss_100C_1v60.txt \
+		--run $(G90_BASE_RUN) --output doc/tables/capture_clocks.rst
+
+# Delay cells on the paths from the input ports to their first registers, with the worst hold
+# slack through each cell as built and with a buf_1 in its place, on a sign-off run's database and
+# extraction at the fast corner.
+.PHONY: port-delays port-delays-bad
+PORT_FOLDER ?= build/signoff/roi_reducer_g90
+PORT_DELAYS = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) flow/port_delays.tcl
+PORT_FAST_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+port-delays:
+	mkdir -p build/checks
+	PORT_LIBS="$(PORT_FAST_LIB) $(SRAM_LIB)" PORT_DATABASE=$(PORT_FOLDER)/layout/final.odb \
+		PORT_SPEF=$(PORT_FOLDER)/parasitics/ff_n40C_1v95.spef PORT_SDC=$(FUNC_SDC) PORT_OUTPUT=build/checks/port_delays.txt \
+		$(PORT_DELAYS) > build/checks/port_delays.log 2>&1 || { tail -5 build/checks/port_delays.log; exit 1; }
+	python3 doc/tables/port_delays.py build/checks/port_delays.txt --run $(G90_BASE_RUN) --output doc/tables/port_delays.rst
+
+# A port whose buffer drives nothing, a port into a macro that has no Liberty in the run, and a
+# missing extraction must each stop the script with its own message.
+PORT_BAD = build/checks/port_delays_bad
+PORT_BAD_CASES = stranded:wires.spef:FLW-0989 no_view:wires.spef:FLW-0988 stranded:missing.spef:FLW-0987
+PORT_BAD_LEFS = $(TECH_LEF) $(CELL_LEF) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+port-delays-bad:
+	python3 tests/cases/port_delays_bad.py $(PORT_BAD)
+	for case in stranded no_view; do \
+		CASE_LEFS="$(PORT_BAD_LEFS)" openroad -exit -no_init -no_splash $(PORT_BAD)/$$case.tcl \
+			> $(PORT_BAD)/$$case.log 2>&1 || { tail -5 $(PORT_BAD)/$$case.log; exit 1; }; \
+	done
+	for bad in $(PORT_BAD_CASES); do \
+		IFS=: read case spef message <<< "$$bad"; \
+		PORT_LIBS=$(PORT_FAST_LIB) PORT_DATABASE=$(PORT_BAD)/$$case.odb PORT_SPEF=$(PORT_BAD)/$$spef \
+			PORT_SDC=$(PORT_BAD)/$$case.sdc PORT_OUTPUT=$(PORT_BAD)/$$case.txt \
+			$(PORT_DELAYS) > $(PORT_BAD)/$$case.$$message.log 2>&1 && { echo "port-delays passed the $$case case"; exit 1; }; \
+		grep "$$message" $(PORT_BAD)/$$case.$$message.log || { tail -5 $(PORT_BAD)/$$case.$$message.log; exit 1; }; \
+	done
 
 # Mask layers that the two revisions' GDS share or differ in, for the integration notes. The GDS
 # files are read as they stand and never made here.
@@ -252,7 +308,7 @@ pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
 		openroad -exit -no_init -no_splash flow/pictures.tcl > $(PICTURE_DIR)/log.txt 2>&1 || { tail -5 $(PICTURE_DIR)/log.txt; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: model-test signoff-ci gate-tests gate-tests-bad flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad
+ci: model-test signoff-ci gate-tests gate-tests-bad port-delays-bad flow-ci equiv-synth equiv-place equiv-fault xcheck checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad
 
 clean:
 	rm -rf build/*
