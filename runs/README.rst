@@ -49,6 +49,11 @@ R40   release 1.3, base, 90 MHz          +0.165       0          +0.021     0 ed
 R41   release 1.3, base, 75 MHz          +2.387       0          +0.021     0 edges    0      50,587     514,791
 R42   release 1.3, ECO, 90 MHz           +0.164       0          +0.020     n/a        0      50,587     514,791
 R43   release 1.3, ECO, 75 MHz           +2.386       0          +0.020     n/a        0      50,587     514,791
+R44   power analysis of R40              n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R45   routed, first gates, power, slack  +0.438       0          +0.044     0 edges    n/a    not read   not read
+R46   routed, every gate, power, slack   +0.221       0          +0.0005    0 edges    n/a    not read   not read
+R47   routed, ports and shift hold       +0.873       0          +0.035     0 edges    n/a    not read   not read
+R48   routed, region budget, spares      +0.674       0          +0.076     0 edges    n/a    not read   not read
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -100,4 +105,6 @@ I/O placer; its figures come from sign-off's slack check alone. R39 is the grade
 sign-off run at 90 MHz; its DRC figure is the two markers of one merged mcon cut, which the routing setup now
 avoids. R40 to R43 are release 1.3 from ``make signoff`` on a clean checkout of commit df08390: R40 and R41 judge
 the same base at 90 and 75 MHz, and R42 and R43 the second revision. R42 and R43 were not routed globally, and
-their cells and area are the base's, since the metal-only change adds none.
+their cells and area are the base's, since the metal-only change adds none. R44 sums R40's workload power by unit
+and class. R45 to R48 are the power recovery's layouts, each judged by sign-off's power and slack checks alone at
+90 MHz (R48's figures are those of its budget before the channel buffers; runs/r48_budget_buffers.rst).
