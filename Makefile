@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: capture-clocks workload-checksum hidden-mcons ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
+.PHONY: capture-clocks workload-sums hidden-mcons ci model-test vectors bench signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -25,7 +25,7 @@ $(VECTORS)/stamp: model/roi_model.py model/generate.py $(wildcard tests/cases/*.
 	touch $@
 
 # The workload's input files, whose checksums the release record compares between releases.
-workload-checksum: vectors
+workload-sums: vectors
 	cd $(VECTORS)/workload && sha256sum *
 
 # GRADE DESIGN FILES

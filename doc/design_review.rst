@@ -13,11 +13,14 @@ masks. Rows D-1 to D-7 come from a review of the plan's section on spare cells a
 who had no part in it, given only the requirements and the plan, before the base of release 1.2 was laid out. Rows
 E-1 to E-8 come from a review of the plan's section on the 90 MHz speed grade by another reviewer who had no part in
 it, given the requirements, the architecture's grade section and the plan, after the placed runs R38 and R39 and
-before the release runs of the grade.
+before the release runs of the grade. Rows P-1 to P-5 come from a review of the architecture's power recovery plan,
+and rows P-6 to P-12 from a review of the plan's section on power recovery by a reviewer who had no part in it, given
+the requirements, the plan, the R44 table and the RTL, before the layout runs of the power recovery.
 
 Bench runs are named by their ``+test``, as in the test plan of the verification notes, and all twelve pass at 75
-and at 90 MHz. The sign-off coverage runs of R40 and R41 gave 99.03% of lines and 97.77% of branches, and their
-mutant checks caught 26 of 30 mutants over all modules and 17 of 20 in control logic. Layout runs are named by
+and at 90 MHz. The sign-off coverage runs of R49 and R50 gave 99.05% of lines and 96.88% of branches, and their
+mutant checks caught 24 of 30 mutants over all modules and 18 of 20 in control logic (R40 and R41: 99.03%, 97.77%,
+26 of 30 and 17 of 20). Layout runs are named by
 their record in runs/. A run marked planned has not been made.
 
 .. list-table::
@@ -396,3 +399,95 @@ their record in runs/. A run marked planned has not been made.
      - No fix: the grade is a drop-in with release 1.2's function and register map, and keeps its ``ID`` and
        spare set as the grade's definition asks. The chip tells the grades apart by its own part number.
      - None.
+   * - P-1
+     - The tile macro is read every other cycle in the search. One gate, enabled per access, for the macro with
+       its pin and capture registers stops the search at its first read, since the capture register misses the
+       cycle after the read; an enable taken a stage earlier keeps the gate open every cycle and saves nothing,
+       because the macro's Liberty charges every edge of ``clk0``.
+     - high
+     - ``clk0`` has its own gate enabled by the signal that drives ``csb0`` low, the capture flip-flops a gate
+       enabled by that signal registered, and the logic that drives the pins stays on its unit's clock.
+     - The twelve bench runs, among them the rescan's carry fetch (fit, tiles); sign-off's hold at ff at the macro
+       pins in R49 and R50.
+   * - P-2
+     - An early start of frame ends the stitch pass in any cycle. A stitch gate that follows the pass register gets
+       its last edge a cycle or two later, and up to eleven accepted beats stay frozen with their valid bits set.
+     - medium
+     - Every gate's enable covers every enable below it. The stitch datapath's gate opens while the pipeline holds
+       a beat, and its pass register drops only once the pipeline is empty.
+     - ``make gate-tests``: early start after 0 to 11 beats and a whole line, compositor ready, stalled and every
+       stream stalled; ``make gate-tests-bad`` fails them with the pass register and gate dropping at the early
+       start.
+   * - P-3
+     - Frame A completes; at the end of B's tile pass the previous values become B's; B is abandoned; frame C then
+       shifts by the change from B against a periphery that still carries A.
+     - medium
+     - The previous median, g and o load only when a frame completes or a full-field frame is marked, on gates
+       enabled by their own load conditions, on the ungated clock.
+     - Bench runs early and steady.
+   * - P-4
+     - Tile 0's search starts right after the first load. If the tap chain holds while no lane is valid, its
+       round 0 shadow row and the broadcast's first pixel load while no lane runs, so each round starts stale.
+     - medium
+     - The tap gate's enable is the schedule's ``running``, high from the first preload of a search to its last
+       pixel, so it covers every cycle in which a lane runs next or a preload is pending. No change.
+     - ``make gate-tests``: loads delayed past the previous search on either stream, and tile 0's search right
+       after the first load; ``make gate-tests-bad`` fails all three with the tap gate on any lane valid.
+   * - P-5
+     - If every idle unit were already gated at its leaves, gates near the root would save about 0.25 mW and the
+       macros' per-access clocks about 1.7 mW, against 7.7 mW needed.
+     - medium
+     - The changes are sized from the per-unit table of R44, where 2,302 ungated registers hold almost always.
+     - R44's table, and the same table of the release runs (integration notes).
+   * - P-6
+     - The plan's 9.1 mW counts 3.3 mW of tree above the gates as saved, but most of that tree is trunk that still
+       reaches every gate. Without it the changes give 5.7 mW, and at most 7.6 mW with every single-unit cell
+       stopped, short of 7.7 mW.
+     - high
+     - The saving is judged by sign-off's power check on laid-out runs before the release, not by the estimate.
+       The first run with the SRAM, search, fitter and stitch gates read 93.8 mW (R45), and the run with every
+       gate 89.1 mW (R46).
+     - ``power_mw`` goals in R49 to R52.
+   * - P-7
+     - One loader gate "open in tile loads and the stitch pass" misses the start of frame, so the first frame
+       after reset deadlocks; with it added, an error in a pass's last take is counted after the gate closed.
+       The gate is open 99% of the workload.
+     - high
+     - The loader has a gate for each group with the group's own load condition: tile count, port position,
+       live counters and words, reference counters and words, stitch counters, and the error count.
+     - Bench runs workload and stream_errors, and the other ten.
+   * - P-8
+     - With the capture flip-flops on their own gate, on back-to-back reads (every rescan cycle) the capture edge
+       trails the macro's ``clk0`` edge that starts the next read. Sign-off cannot see it, since the macro's only
+       ``dout0`` arc is from the falling edge.
+     - high
+     - None in this release. The kit's view gives ``dout0`` after the falling edge, and sign-off times the capture
+       against it. ``make capture-clocks`` gives both arrivals for every macro in the integration notes.
+     - Not covered: no check judges the capture clock against ``clk0``, since the view gives no arc for it.
+   * - P-9
+     - A skid entry's exact load condition comes from ``dma_*_tvalid``, which the plan rules out as a gate enable,
+       and a register-only superset keeps the reference head's gate open almost always.
+     - medium
+     - The head and skid entries have gates of their own with register-only enables (the input ready, and the
+       head's occupancy), and no port reaches a gate's enable.
+     - Bench runs workload, stalls and early; sign-off's port skew and slack in R49 and R50.
+   * - P-10
+     - The search gate's line counts 64 median and pulse registers that must stay on the clock; putting the median
+       sweep behind the store gate hangs every frame.
+     - medium
+     - The median sweep, ``search_busy`` and the reduction's pulses stay on the ungated clock.
+     - Bench runs workload and tiles.
+   * - P-11
+     - The previous median loads a cycle before ``commit``, so a gate on ``commit`` for the median, g and o gives
+       a wrong ``dma_shift`` in the second frame.
+     - medium
+     - The median's gate covers its own load terms (start of frame with a new full-field frame, and the end of
+       the drain); g and o load on ``commit``.
+     - Bench run steady.
+   * - P-12
+     - Gating most ``ring_clk`` registers moves the ring tree's mean arrival, which sets the delay at the ring
+       clock's root, so the shift-mode hold of the ring's status request into the core (+0.021 ns in R40) can fail.
+     - low
+     - The flow repairs hold once more with the shift constraints after the tree is built (R46 read +0.0005 ns
+       there, R47 +0.035 ns).
+     - Sign-off's hold at ff in shift mode in R49 and R50.

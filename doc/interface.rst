@@ -174,7 +174,7 @@ Second revision
 The block is built in two revisions. The base revision is the one this document describes everywhere else. The
 second revision differs in the fit rescan, where it leaves out pixels at either end of the pixel range, since a
 clipped or dead pixel would pull the fit away from the gain of the rest of the frame. Its ``ID`` register reads
-0x524F4902, so that software can tell the revisions apart.
+0x524F4904, so that software can tell the revisions apart.
 
 In the second revision a pair (x, y) of the fit rescan is left out when x or y is 0 or 65535. A pair that is left
 out adds nothing to N, Sx, Sy, Sxx or Sxy. Each pair is judged on its own, so of the two pixels of a beat one can
@@ -263,7 +263,7 @@ Configuration registers are in the ring domain. Unused bits read 0.
 ======= ============ ====== ========== ==================================================================
 Address Name         Access Reset      Fields
 ======= ============ ====== ========== ==================================================================
-0x00    ID           R      0x524F4901 identification (0x524F4902 in the second revision)
+0x00    ID           R      0x524F4901 identification (0x524F4904 in the second revision)
 0x01    FRAME_SIZE   RW     0x01000100 WIDTH [10:0] pixels (even, 64 .. 1024), HEIGHT [26:16] lines (32 .. 1024)
 0x02    TILE_COUNT   RW     4          COUNT [4:0], 1 .. 16 (0 is taken as 1, above 16 as 16)
 0x03    ROI_X        RW     0x00C00040 X0 [10:0], X1 [26:16], columns X0 <= x < X1

@@ -748,7 +748,9 @@ output stays unconnected beside it. Synthesis keeps the cells as instances and c
 read select (in R31 a folded ``ID`` cost two copied cones of 33 and 11 gates). The floorplan step holds the 32 cells
 and their nets before the flow's tie repair, which would otherwise replace each by a new cell at its load, and
 checks that every cell still drives its bit from one output. A metal change flips a bit by moving its net to the
-other output of the same cell. The base reads 0x524F4901 and the second revision 0x524F4902, so bits 0 and 1 flip.
+other output of the same cell. The base reads 0x524F4901 and the second revision 0x524F4904, so bits 0 and 2 flip.
+Releases 1.0 to 1.3 gave the second revision 0x524F4902 on different masks, so release 1.4's value is new. The
+base keeps 0x524F4901, which the locked testbench reads.
 
 The spare set
 ~~~~~~~~~~~~~
@@ -756,27 +758,34 @@ The spare set
 The set is derived from the change. Synthesis of the patched RTL maps the two new accumulate enables to the cones
 below, which end at the data inputs of the input stage's pixel registers, since those nets exist in the base. R31's
 placed ECO copied cones of 23 and 28 gates for the same enables and then needed 45 ``buf_2`` repairs, so the island
-holds more buffers than that.
+holds more buffers than that. The power recovery's RTL changed the logic around the cones, and synthesis of its
+patch maps them to 49 gates of ten kinds, four of them new (R46), so the island now holds those kinds too.
 
 =============== ============= =================== ===========================================
 Cell            Change needs  Fitter island       Reason
 =============== ============= =================== ===========================================
-``nand4_1``     20            40                  twice the change
-``nor4_1``      14            28                  twice the change
-``or4_1``       7             14                  twice the change
-``nor2_1``      2             4                   twice the change
-``and2_1``      1             4                   twice the change, at least four
-``nand3_1``     1             4                   twice the change, at least four
-nine others     0             4 each              types of R31's cones: ``a22o_1``, ``a22oi_1``,
-                                                  ``a21oi_1``, ``o21ai_0``, ``nand2_1``,
-                                                  ``nor3_1``, ``and4_1``, ``inv_1``, ``mux2_1``
+``nand4_1``     15            40                  twice the change
+``nor4_1``      10            28                  twice the change
+``or4_1``       9             18                  twice the change
+``and3_1``      3             6                   twice the change
+``nand2_1``     3             6                   twice the change
+``nor2_1``      3             6                   twice the change
+``nand3_1``     2             4                   twice the change
+``or3_1``       2             4                   twice the change
+``nor3b_1``     1             4                   twice the change, at least four
+``a311oi_1``    1             4                   twice the change, at least four
+``and2_1``      0             4                   earlier cones
+eight others    0             4 each              types of R31's cones: ``a22o_1``, ``a22oi_1``,
+                                                  ``a21oi_1``, ``o21ai_0``, ``nor3_1``,
+                                                  ``and4_1``, ``inv_1``, ``mux2_1``
 ``buf_2``       0             48                  R31's 45 repairs
 ``buf_4``       0             16                  repairs of longer nets
 ``sdfrtp_1``    0             4                   two new flip-flops in the requirements' estimate
-``diode_2``     0             8                   antenna repair without new cells
+``diode_2``     0             32                  antenna repair without new cells, for the
+                                                  router's bridges and the diode round
 =============== ============= =================== ===========================================
 
-The change needs 45 gates. The island holds 206 cells and 46 tie cells.
+The change needs 49 gates. The island holds 256 cells and 46 tie cells.
 
 Spares serve no function of either revision until a change uses them. They are the base's repair capacity for
 changes on frozen masks, which is why they are kept despite the rule that every cell serves the function. They are
@@ -790,7 +799,8 @@ that the islands serve (the two enables, the input stage's 64 pixel registers an
 registers) stay fixed through the second global placement, which starts every other cell from the die's centre.
 The detailed placer then legalizes them with the rest.
 
-* Fitter island: 252 cells in a 70 um wide band of rows centred on the two enable registers.
+* Fitter island: 311 cells, 51 of them tie cells, in a 70 um wide band of rows centred on the two enable registers
+  (252 before the power recovery).
 * Reference buffers: 48 ``buf_2``, 16 ``buf_4`` and 6 tie cells in a 60 um band centred on the 32 gates that drive
   the reference pixel registers' data inputs. These are weak gates (13 of them ``o21ai_0``) about 150 um east of
   the enables, and a tap at the fitter island breaks their slew limit, so the change splits such a net with a buffer
@@ -805,14 +815,15 @@ The detailed placer then legalizes them with the rest.
   column, channel and margin gets at least one. That gives 43 groups, one to three in each of the 19 regions of the
   floorplan check. A second line in the central channel took three of its regions over 60% (R35). A group holds ``inv_2``, two
   ``buf_2``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``nand4_1``, ``nor4_1``, ``a21oi_1``, ``o21ai_0``, ``mux2_1``,
-  ``xor2_1``, ``sdfrtp_1`` and ``diode_2``, 105 um2.
+  ``xor2_1``, ``sdfrtp_1`` and ``diode_2``, 105 um2. The 18 groups in channels A to C also hold six ``buf_2`` and
+  two ``buf_4`` for the long nets from the capture flip-flops to the fitter (R48), 26 cells each with their ties.
 
 The floorplan check holds every fitter island cell within 60 um of both enables, every reference buffer within 60 um
 of its drivers' centre and every ring island cell within 60 um of the read value registers' centre, and counts the
 general groups of each region.
 
-In all, 1,097 spare cells of 7,173 um2, 1.5% of R30's cell area. They count in the starting utilization, which
-rises from 38.5% to 39.1% of the core outside the macros.
+In all, 1,097 spare cells of 7,173 um2, 1.5% of R30's cell area, in releases 1.2 and 1.3, and 1,318 in release 1.4.
+They count in the starting utilization, which they raised from 38.5% to 39.1% of the core outside the macros.
 
 Ties and flip-flops
 ~~~~~~~~~~~~~~~~~~~
@@ -983,6 +994,176 @@ since R19, within the same 2.78 um met4 pad. On a grade layout with that change 
 mA a cut (77%), at a single cut between the macro rows above c3, and every other layer stays at 36% of its limit
 or less. The met5 straps and the met4 pitch are unchanged.
 
+Power recovery
+--------------
+
+The 90 MHz grade raised the workload power from 81.7 to 99.4 mW (R36, R40). Of R40's 99.4 mW, 48.0 mW is sign-off's
+allowance of 6 mW for each SRAM, so the block's own power is 51.4 mW at 90 MHz and 43.0 mW at 75 MHz (R41). It must
+fall by at least 15%, to a ``power_mw`` of 91.7 mW at 90 MHz and 76.5 mW at 75 MHz, for the base and the second
+revision alike, with the workload's inputs unchanged and its cycle count up by 1% at most. The release stays a
+drop-in on the grade's outline, pin plan, macro places and grid, and one layout still serves both grades.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We summed sign-off's per-instance power of the workload on R40's layout by unit and by class (R44). The clock tree
+class holds the tree's buffers and gates with the wire and clock pins that they drive. A register's internal power
+is split between its clock pin and its data by a fit, for each cell type, against the clock pin's and the output's
+transition rates, so that split is an estimate. Tree cells that feed one unit only are counted in that unit, and
+the rest stand under "clock trunk". The gate probe (``make power-gates``) counts each gate's open cycles in the
+workload run of the RTL, by pass.
+
+.. include:: tables/power_by_unit_r40.rst
+
+The table shows four things:
+
+* 2,302 of the 8,577 registers sit on ungated branches. Their clock pins take 7.5 mW, and their share of the tree
+  above the gates 7.3 mW more, while their outputs change in under 5% of the cycles outside the pass-through. The
+  SAD array's search schedule and reduction (556 registers), the ring's holding registers (622), the loader (236),
+  the sequencer (198), the stitch settings (150), the fitter's rescan addresses and previous fit (123) and the
+  stream input (142) are the largest groups.
+* Each macro's gate opens in the cycle of its access and in the next, for the capture flip-flops, so ``clk0`` runs in
+  29.6% of the cycles at a tile macro and 26.5% at a window macro. The macros' Liberty charges every edge of
+  ``clk0`` whether the macro is selected or not, and the 5.44 mW of the SRAM class follow the edges.
+* The lanes, the tap chain and the read stages are already gated, and open in 95% of the tile pass, which is the
+  search. The fitter's pipeline and sums are open in 2.8% of the workload and take 0.88 mW in all.
+* The pass-through (3.62 mW, no enable by its definition) and the ring's own registers at 20 MHz stay as they are.
+
+Changes
+~~~~~~~
+
+Every change is a clock gate behind the ``clock_gate`` wrapper, open in reset and in shift mode. Its enable is the
+load condition of the registers behind it, or a superset of it made of registers only, so a gate never changes what
+a register holds, and no input port reaches a gate's enable. Each register keeps its own load condition in the RTL.
+
+The expected saving of a change is the power of its registers' clock pins and their share of the tree above the
+gates in R44, times the fraction of cycles in which its gate will be closed. Most of that tree share is trunk that
+still reaches every new gate (design review, P-6), so the expected figures bound the saving between 5.7 mW (clock
+pins and SRAM alone) and 9.1 mW. We therefore judged the changes by sign-off's power check on laid-out runs before
+the release: R45 with the first four changes of the table and R46 with all of them. The measured column is the
+change of the unit's line from R44 to R46 at 90 MHz.
+
+================================================ =================================== =========== ===============
+Change                                           Reason (R44 line)                   Expected    Measured (R46)
+================================================ =================================== =========== ===============
+``clk0`` of each macro on its own gate in the    SRAM, 5.44 mW                       2.0 mW      2.00 mW
+access cycle only, capture flip-flops on a gate
+enabled one cycle later
+search gate over the SAD array's schedule,       ungated ``u_sad_array``, 2.13 +     1.9 mW      1.37 mW
+reduction, lanes, tap chain and shadow gates     2.58 mW, 492 of 556 registers
+rescan addresses on the fitter's pipeline gate,  ungated ``u_gain_fitter``, 0.52 +   0.7 mW      0.52 mW
+previous fit on gates of its own                 0.40 mW
+stitch settings held during the stitch pass,     ungated ``u_stitch``, 0.55 + 0.50   0.5 mW      0.24 mW
+position counters gated outside it               mW
+gates on the handshakes' holding registers, the  ungated ``u_register_ring``, 1.12   1.2 mW      0.98 mW
+ring node's packet registers and the ring's      + 0.82 mW
+configuration registers
+gates on the sequencer's status, vectors,        ungated ``u_sequencer``, 0.82 +     1.1 mW      0.60 mW
+counts, medians and buffer states                0.60 mW
+gates on the loader's counters, words and        ungated ``u_tile_loader``, 0.95 +   1.1 mW      0.75 mW
+addresses, one for each group's own load         0.81 mW
+condition
+gates on the skid buffers' head and skid         ungated ``u_stream_input`` and      0.4 mW      0.13 mW
+entries, with register-only enables              ``u_output_stream``
+clock trunk shared by the units                  clock trunk, 5.51 mW                not counted 2.28 mW
+total, block's own power                         51.42 mW                                        10.30 mW
+================================================ =================================== =========== ===============
+
+The block's own power falls from 51.42 to 41.12 mW at 90 MHz (R46), 20% against the 15% asked, and sign-off reads
+89.12 mW at 90 MHz and 74.39 mW at 75 MHz on that layout. The skid buffers' gates save little because their
+register-only enables open in 43 to 100% of the cycles (design review, P-9). After the changes the largest ungated
+group is the 44 spare flip-flops of the general groups, whose place along every channel keeps 1.1 mW of trunk
+running (R46). They stay on the clock, since a metal-only change joins them to existing clock leaves.
+
+Macro clock per access
+~~~~~~~~~~~~~~~~~~~~~~
+
+A macro samples ``csb0``, ``web0``, the address and the write data on the rising edge of ``clk0`` at the end of the
+access cycle, and its read data follow the next falling edge. So ``clk0`` needs an edge only at the end of a cycle
+whose ``csb0`` is low, and its gate's enable is the same signal that drives ``csb0`` low. The capture flip-flops take
+the read data one edge later, on their own gate whose enable is that signal registered. The logic that drives the
+macro's pins stays on its unit's clock. The search reads the tile macro every other cycle, so its clock and its
+capture clock now run in alternate cycles instead of both in every cycle. The rescan reads in consecutive cycles, so
+there both run in every cycle as before. The gate probe reads the tile macros' clocks open in 16.1% of the workload
+and the window macros' in 17.6%, against 29.6% and 26.5% in R44. ``clk0`` reaches the macro through a gate of its
+own, so sign-off's hold at ff at the macro's input pins covers the new skew, on the kit's typical-only view.
+
+Search gate
+~~~~~~~~~~~
+
+The SAD array's schedule, the reduction, the lane and shadow gates and the tap chain's gate hang below one gate,
+which is open from the sequencer's search request until the tile vector is out. The lanes' and shadow gates' enables
+and the tap chain's ``running`` all lie inside that span, so the search gate covers every enable below it. The
+median stays on its own store gate outside the search gate, since it runs after the last search.
+
+The tap chain and the live pixel broadcast hold on the tap gate, whose enable is the schedule's ``running``. It is
+high from the first preload of a tile's search until the last pixel of its last round, so it is high in every cycle
+in which a lane runs in the next cycle or a preload is pending. No change is needed there.
+
+Holding registers
+~~~~~~~~~~~~~~~~~
+
+The configuration and status crossings keep their rule that the data crosses from a holding register that no reset
+clears. A holding register's gate is enabled exactly by its load condition, so it loads on the request as before,
+and no gate that follows the pass sits above it. The sequencer's frame state and the crossings' synchronizers keep
+the ungated clock.
+
+The previous median, g and o load on gates of their own on the ungated clock, each enabled by its own load terms:
+the median at the end of a completed frame's drain or at the start of a frame that marks a new full-field frame,
+g and o on ``commit`` or that mark. They are read in the next frame's search, solve and ``dma_shift_*``. A frame
+abandoned after its start leaves them as they were then, so the reset that a new full-field frame makes at its start
+stays even if that frame is abandoned, as the interface specification gives.
+
+The loader has one gate for each group of registers with the group's own load condition: the tile count, the port
+position, the live counters and words, the reference counters and words, the stitch counters and the error count.
+One gate for all of them would be open in 99% of the workload and would close on the error of a pass's last beat.
+
+The stitch settings follow their sources until the stitch pass starts, and hold during it. Their sources (the frame's
+configuration snapshot, g_rel and o_rel) do not change within the pass.
+
+Hazards
+~~~~~~~
+
+* A gate's enable is timed to the gate's own clock pin, which sees the clock before the registers behind it. Every
+  enable comes from registers through a few gates, and none comes straight from an input port.
+* An early start of frame can end the stitch pass in any cycle. The stitch datapath's gate opens whenever the
+  pipeline holds a beat and the compositor takes it, so beats in flight still leave, and the settings hold only
+  while the pass is active.
+* A gate adds insertion delay to its branch. The port registers' clock arrival stays within sign-off's port skew,
+  and hold at ff is repaired at the registers, not by delay cells on port inputs.
+* The macro's capture flip-flops now sit on a gate apart from ``clk0``. On back-to-back reads the capture edge
+  comes a little after the ``clk0`` edge of the next read. The kit's view gives ``dout0`` only after the falling
+  edge, and sign-off times the capture against it, so this rests on the view (design review, P-8). The integration
+  notes give both arrivals for every macro.
+
+Ports and crossings
+~~~~~~~~~~~~~~~~~~~
+
+In R40 the worst setup path ran from ``cmp_tready`` into the compositor skid buffer's data through a delay cell.
+With a minimum input delay of 0 ns, which the limits fix, hold at ff on the port reads -0.018 ns into the skid
+buffer's ``in_ready`` register, whose branch of the tree arrives 73 ps after the mean. Hold repair resized the
+port's input buffer into a 1.24 ns delay cell, which every load of the port pays, the 68 data registers of the
+skid buffer among them, so setup fell from +1.233 to +0.165 ns. The flow now holds every input port buffer before
+timing repair, so hold repair adds delay only at the loads that need it (R47 read +0.873 ns of setup at 90 MHz).
+
+The ring's registers behind gates raise the ring tree's mean arrival, which sets the delay at the ring clock's root
+(Clocks, resets and modes), so in shift mode the ungated request and acknowledge registers of the crossings arrive
+earlier against the core's synchronizers. R46 read +0.0005 ns of hold there. The flow repairs hold once more with
+the shift constraints once the tree is built (+0.035 ns in R47).
+
+Regions and spares
+~~~~~~~~~~~~~~~~~~
+
+The gates and their enables add about 350 cells (41,575 against 41,225 synthesized, R45), and the unfenced rows
+were full at release 1.3's budget. The budget takes them where the placer has room: the central channel is held to
+54.3%, channel B to 19% (R39 saw short gcell edges from 22%) and the east margin, which the placer left at 54 to 57%,
+to 56%. On the placed base every region stands at 59.5% or less and the fitter's input at 49.3% (R48).
+
+The change's cones on the new RTL need ``nor3b_1``, ``or3_1``, ``and3_1`` and ``a311oi_1``, which the island now
+holds (The spare set). Their inputs are the capture flip-flops' read data, and in R47 the limit repairs used every
+spare buffer in channel A's groups before two nets were mended, so each group in channels A and C also holds six
+``buf_2`` and two ``buf_4``, where those channels have rows to spare.
+
 Measured figures
 ----------------
 
@@ -1014,6 +1195,12 @@ base at 90 MHz (R40) reads setup slack +0.165 ns (``cmp_tready`` to the composit
 (shift mode, ff_n40C_1v95), 50,587 placed cells of 514,791 um2, 99.4 mW in the workload at 11.111 ns and a static IR
 drop of 1.64% on VDD with the SRAMs at 6 mW, and via4 carries at most 1.93 mA a cut (78%). R41 to R43 judge the
 same base at 75 MHz and the second revision at both grades (integration notes, Timing and IR drop).
+
+Release 1.4's runs R49 to R52 come from ``make signoff`` on a clean checkout of commit 31c9eed. The base at 90 MHz
+(R49) reads 88.88 mW in the workload against release 1.3's 99.42 mW, its own power 40.88 mW against 51.42 mW, setup
+slack +0.905 ns (``cmp_tready`` into the compositor skid buffer), hold slack +0.092 ns (shift mode, ff_n40C_1v95),
+52,032 placed cells of 520,485 um2 with 1,318 spares, and a static IR drop of 1.55% on VDD. R50 reads 74.18 mW at 75
+MHz, and the second revision 88.92 and 74.21 mW (R51, R52).
 
 The outline is the one estimate of this plan that the layout does not keep. At the 217.2 um central channel the
 datapath's wires need more tracks than the channel and its mouths hold (R05 to R08, R10 to R12 and R27 to R29, under

@@ -618,3 +618,50 @@ The grade adds these checks of its own:
   it must mend with spare buffers and leave met on the routes. ``make eco-metal-mend-setup`` plants a setup miss
   and ``make eco-metal-diodes`` antenna violations with the router's cure off. Neither passes, and both stand in
   signoff/pending with their figures.
+
+Power recovery
+--------------
+
+The power recovery changes only the clocking of registers that already hold their values, and every register keeps
+its own load condition, so the function at the ports is unchanged (design plan, Power recovery). The bench is
+locked, and all twelve runs pass on the new RTL at both clocks. The workload's vectors are the speed grade's: the
+SHA-256 of the files that ``model/generate.py`` writes for the workload case is the same at commit df08390 and at
+the release commit (integration notes, Power). The workload takes 75,895 cycles at 90 MHz and 75,892 at 75 MHz, as
+before.
+
+The recovery adds these checks of its own:
+
+* ``make power-gates`` runs the workload in the simulator with a probe bound into every clock gate
+  (``tests/power/gate_probe.sv``), which counts the gate's open cycles over the run and in each pass. Its figures
+  go into the power table of the integration notes.
+* ``make gate-tests`` runs six cases of the project's own in the locked bench, each generated under the name of the
+  case that a bench run reads. Three end a frame by an early start of frame after 0 to 11 accepted stitch beats and
+  after a whole line, with the compositor always ready, stalled, and every stream stalled, so that the stitch
+  pipeline holds each fill level from empty to its full depth of 11 when the frame is abandoned, and a complete
+  frame follows. Two delay a tile's load past the end of the previous search by long stalls on the live or the
+  reference stream, and one starts tile 0's search right after the first load. Every frame is checked against the
+  model.
+* ``make gate-tests-bad`` applies two planted gating faults to a copy of the RTL and needs every matching run to
+  fail. With the stitch pass register and the stitch gate dropping at an early start of frame, the three early-start
+  runs stop on the watchdog with beats frozen in the pipeline. With the tap gate enabled by any lane valid in place
+  of the schedule's ``running``, the three tap runs read wrong shifts. A first version of the stitch fault dropped
+  only the gate's ``!empty`` term, and no run failed on it, since the pass register never falls while the pipeline
+  holds a beat. That fault changes nothing a port can show, so the planted fault now also moves the pass register.
+* ``make port-delays`` lists every delay cell on a path from an input port to its first register with the hold
+  slack through it as built and with a ``buf_1`` in its place, from sign-off's database, and ``make
+  port-delays-bad`` must see it stop on a port that reaches no register, a port into a macro without a timing view
+  and a missing SPEF. ``make capture-clocks`` gives each macro's ``clk0`` and capture clock arrivals.
+* ``make eco-metal-diodes`` now passes on the new base, whose fitter island holds 32 diodes, and runs in ``make
+  signoff``. ``make eco-metal-mend`` plants its hold and load misses at 0.8 ns and 0.009 pF, since the new base met
+  the old ones.
+
+The mutant draw samples the changed text, so it differs from release 1.3's. On the new RTL the mutant check catches
+24 of 30 over all modules, with two more proved equivalent, under the 85% that the limits ask, and 18 of 20 in
+control logic. Six of the eight survivors are of the kinds listed under Mutants, with the fitter's read flag in
+place of the rescan's last flag. The new one is a status request raised without waiting for the acknowledge to fall,
+which also survives on release 1.3's RTL, where all twelve runs pass with it. Each needs a better bench run, which
+the locked bench cannot take, so the item stands in ``signoff/pending``.
+
+The base keeps ``ID`` 0x524F4901, because the locked bench reads that value in four of its runs. With 0x524F4903 in
+the RTL those four runs failed on the ID read alone, and the coverage and mutant checks could not run. The second
+revision's bench patch reads 0x524F4904.

@@ -54,6 +54,10 @@ R45   routed, first gates, power, slack  +0.438       0          +0.044     0 ed
 R46   routed, every gate, power, slack   +0.221       0          +0.0005    0 edges    n/a    not read   not read
 R47   routed, ports and shift hold       +0.873       0          +0.035     0 edges    n/a    not read   not read
 R48   routed, region budget, spares      +0.674       0          +0.076     0 edges    n/a    not read   not read
+R49   release 1.4, base, 90 MHz          +0.905       0          +0.092     0 edges    0      52,032     520,485
+R50   release 1.4, base, 75 MHz          +3.127       0          +0.092     0 edges    0      52,032     520,485
+R51   release 1.4, ECO, 90 MHz           +0.806       0          +0.091     n/a        0      52,032     520,485
+R52   release 1.4, ECO, 75 MHz           +3.028       0          +0.091     n/a        0      52,032     520,485
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -107,4 +111,5 @@ avoids. R40 to R43 are release 1.3 from ``make signoff`` on a clean checkout of 
 the same base at 90 and 75 MHz, and R42 and R43 the second revision. R42 and R43 were not routed globally, and
 their cells and area are the base's, since the metal-only change adds none. R44 sums R40's workload power by unit
 and class. R45 to R48 are the power recovery's layouts, each judged by sign-off's power and slack checks alone at
-90 MHz (R48's figures are those of its budget before the channel buffers; runs/r48_budget_buffers.rst).
+90 MHz (R48's figures are those of its budget before the channel buffers; runs/r48_budget_buffers.rst). R49 to R52
+are release 1.4 from ``make signoff`` on a clean checkout of commit 31c9eed (runs/r49_power_release.rst).
