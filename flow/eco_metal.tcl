@@ -509,37 +509,80 @@ proc take_spare {masters x y island_first purpose} {
 }
 
 # NEAREST COPIES
-# A new input on a net that a buffer tree repeats takes the copy whose driver is nearest.
-proc nearest_copy {net x y} {
-    set best $net
-    set source [net_driver $net]
-    if {$source eq "NULL"} {
-        return $net
+# Repair repeats a long net through buffers and through pairs of inverters, so every copy
+# carries the root's value or its complement by the count of inverters on its way. A new input
+# takes the copy of its own polarity whose driver is nearest, which on a net repeated by an
+# inverter pair lies near the loads and not at the far driver (R65).
+proc copy_root {net} {
+    set polarity 0
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set source [net_driver $net]
+        if {$source eq "NULL"} {
+            break
+        }
+        set master_name [[$source getMaster] getName]
+        if {[is_buffer $master_name]} {
+            set flip 0
+        } elseif {[is_inverter $master_name]} {
+            set flip 1
+        } else {
+            break
+        }
+        set input [[$source findITerm A] getNet]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net $input
+        set polarity [expr {$polarity ^ $flip}]
     }
-    lassign [inst_center $source] best_x best_y
-    set best_distance [expr {abs($best_x - $x) + abs($best_y - $y)}]
-    set queue [list $net]
-    set seen [list $net]
-    while {[llength $queue] > 0} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$current getITerms] {
+    return [list $net $polarity]
+}
+
+proc copy_tree {root} {
+    set tree [list [list $root 0]]
+    set seen [dict create [$root getName] 1]
+    for {set index 0} {$index < [llength $tree] && $index < 4000} {incr index} {
+        lassign [lindex $tree $index] net polarity
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![is_buffer [[$inst getMaster] getName]]} {
+            set master_name [[$inst getMaster] getName]
+            if {[is_buffer $master_name]} {
+                set output [[$inst findITerm X] getNet]
+                set flip 0
+            } elseif {[is_inverter $master_name]} {
+                set output [[$inst findITerm Y] getNet]
+                set flip 1
+            } else {
                 continue
             }
-            set output [[$inst findITerm X] getNet]
-            if {$output eq "NULL" || $output in $seen} {
+            if {$output eq "NULL" || [dict exists $seen [$output getName]]} {
                 continue
             }
-            lappend seen $output
-            lappend queue $output
-            lassign [inst_center $inst] copy_x copy_y
-            set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $output
-                set best_distance $distance
-            }
+            dict set seen [$output getName] 1
+            lappend tree [list $output [expr {$polarity ^ $flip}]]
+        }
+    }
+    return $tree
+}
+
+proc nearest_copy {net x y} {
+    lassign [copy_root $net] root polarity
+    set best $net
+    set best_distance ""
+    foreach copy [copy_tree $root] {
+        lassign $copy candidate candidate_polarity
+        set source [net_driver $candidate]
+        if {$candidate_polarity != $polarity || $source eq "NULL"} {
+            continue
+        }
+        lassign [inst_center $source] copy_x copy_y
+        set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
         }
     }
     return $best
@@ -556,6 +599,8 @@ array set gate_master {}
 array set gate_inputs {}
 array set gate_outputs {}
 set pending_gates {}
+array set pending_signature {}
+array set same_gate {}
 set reused 0
 
 proc pending_gate {source master_name inputs} {
@@ -573,17 +618,13 @@ proc gate_output {source pin reference} {
     return [dict get $::gate_outputs($source) $pin]
 }
 
-# An existing inverter on the net serves before a spare one.
+# An existing copy of the opposite polarity serves before a spare inverter.
 proc inverted_net {net} {
-    foreach copy [buffer_tree [buffer_root $net]] {
-        foreach iterm [$copy getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_inverter [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    return $output
-                }
-            }
+    lassign [copy_root $net] root polarity
+    foreach copy [copy_tree $root] {
+        lassign $copy candidate candidate_polarity
+        if {$candidate_polarity != $polarity} {
+            return $candidate
         }
     }
     set source "inverter of [$net getName]"
@@ -637,6 +678,7 @@ proc map_net {net} {
         if {[info exists ::driver($input)] && [is_inverter $::cell_of([lindex $::driver($input) 0])]} {
             return [set ::mapped($net) [map_net [pin_net [lindex $::driver($input) 0] A]]]
         }
+        return [set ::mapped($net) [inverted_net [map_net $input]]]
     }
 
     if {![info exists ::made($source)]} {
@@ -647,14 +689,22 @@ proc map_net {net} {
             }
         }
         set found [find_gate $source_master_name $inputs]
-        if {$found eq "NULL"} {
-            pending_gate $source $source_master_name $inputs
-        } else {
+        set signature [list $source_master_name $inputs]
+        if {$found ne "NULL"} {
             set ::made($source) $found
             incr ::reused
+        } elseif {[info exists ::pending_signature($signature)]} {
+            set ::made($source) ""
+            set ::same_gate($source) $::pending_signature($signature)
+        } else {
+            pending_gate $source $source_master_name $inputs
+            set ::pending_signature($signature) $source
         }
     }
     if {$::made($source) eq ""} {
+        if {[info exists ::same_gate($source)]} {
+            set source $::same_gate($source)
+        }
         return [set ::mapped($net) [gate_output $source $pin $net]]
     }
     return [set ::mapped($net) [iterm_net $::made($source) $pin $net]]
