@@ -30,11 +30,13 @@ utl::info FLW 939 "Released $released spare cells and island registers to the le
 set dbu [$block getDbUnitsPerMicron]
 
 # REFERENCE BUFFERS
-# The reference pixel registers' data inputs come from weak gates about 150 um east of the
-# enables, whose nets can't take another load that far away. Buffers beside those gates let a
-# change split such a net at its driver. They are placed at the gates' final places and left to
-# the legalizer, since held through the second global placement they pushed the channel B
-# mouth's cells aside and global routing fell 518 gcell edges short (R34).
+# The reference pixel registers' data inputs come from weak gates, whose nets can't take another
+# load far away. A buf_4 and a buf_2 with their own tie cell stand beside each of those gates, so
+# that a change can split such a net at its driver. In one group at the gates' centre, the
+# derivative's farthest driver found its nearest free buffer 75 um away (R67). They are placed at
+# the gates' final places and left to the legalizer, since held through the second global
+# placement they pushed the channel B mouth's cells aside and global routing fell 518 gcell edges
+# short (R34).
 set reference_drivers {}
 foreach register [named_insts {^u_gain_fitter\.reference_pixel_[01]\[}] {
     foreach iterm [[[$register findITerm D] getNet] getITerms] {
@@ -46,14 +48,39 @@ foreach register [named_insts {^u_gain_fitter\.reference_pixel_[01]\[}] {
 if {[llength $reference_drivers] != 32} {
     utl::error FLW 969 "Found [llength $reference_drivers] of the 32 drivers of the reference pixel registers."
 }
+set reference_set {}
+foreach driver $reference_drivers {
+    lappend reference_set buf_4 1 buf_2 1
+}
 lassign [center_of $reference_drivers] x y
 set fitter_clock [[[lindex [named_insts {^u_gain_fitter\.fit_enable_0}] 0] findITerm CLK] getNet]
-set placed [spare_group reference {buf_2 48 buf_4 16} $fitter_clock 0 $x $y [expr {60 * $dbu}]]
+set group_tie_loads $::spare_tie_loads
+set ::spare_tie_loads 2
+set placed [spare_group reference $reference_set $fitter_clock 0 $x $y [expr {60 * $dbu}]]
+set ::spare_tie_loads $group_tie_loads
+
+set index 0
+foreach driver $reference_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set offset [[$driver getMaster] getWidth]
+    set cells [list [$block findInst spare_reference_tie_$index] \
+        [$block findInst [format spare_reference_%03d_buf_4 [expr {2 * $index}]]] \
+        [$block findInst [format spare_reference_%03d_buf_2 [expr {2 * $index + 1}]]]]
+    foreach inst $cells {
+        if {$inst eq "NULL"} {
+            utl::error FLW 971 "The reference buffers beside driver $index are missing."
+        }
+        $inst setOrient [$driver getOrient]
+        $inst setLocation [expr {$driver_x + $offset}] $driver_y
+        set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+    }
+    incr index
+}
 foreach inst [named_insts {^spare_reference_}] {
     $inst setPlacementStatus PLACED
 }
 global_connect
-utl::info FLW 970 [format "Placed %d reference buffer spares at (%.1f, %.1f) um." $placed [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+utl::info FLW 970 "Placed $placed reference buffer spares beside the [llength $reference_drivers] drivers."
 
 # UNIT REGIONS
 # Repair and clock buffers join no group, and the legalizer would keep them out of every region.

@@ -313,14 +313,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set reference_centre [list 0 0]
-if {[llength $reference_drivers] > 0} {
-    set reference_centre [list [expr {[tcl::mathop::+ {*}[lmap point $reference_drivers {lindex $point 0}]] / [llength $reference_drivers]}] \
-        [expr {[tcl::mathop::+ {*}[lmap point $reference_drivers {lindex $point 1}]] / [llength $reference_drivers]}]]
+# Each reference buffer stands beside one of the drivers.
+set reach -1.0
+foreach inst [$block getInsts] {
+    if {![string match spare_reference_* [$inst getName]]} {
+        continue
+    }
+    lassign [centre_of $inst] x y
+    set nearest ""
+    foreach driver $reference_drivers {
+        lassign $driver driver_x driver_y
+        set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne ""} {
+        set reach [expr {max($reach, $nearest)}]
+    }
 }
-set reach [island_reach reference [list $reference_centre]]
-result [expr {[llength $reference_drivers] == 32 && $reach >= 0 && $reach <= 60 * $dbu}] spares_reference_island \
-    "farthest cell [um $reach] um from the centre of the reference pixels' drivers (limit 60 um), [llength $reference_drivers] drivers"
+result [expr {[llength $reference_drivers] == 32 && $reach >= 0 && $reach <= 20 * $dbu}] spares_reference_island \
+    "farthest cell [um $reach] um from its nearest reference pixel driver (limit 20 um), [llength $reference_drivers] drivers"
 set ring_centre [list 0 0]
 if {[llength $read_value] > 0} {
     set ring_centre [list [expr {[tcl::mathop::+ {*}[lmap point $read_value {lindex $point 0}]] / [llength $read_value]}] \
