@@ -70,14 +70,12 @@ foreach driver $reference_drivers {
         if {$inst eq "NULL"} {
             utl::error FLW 971 "The reference buffers beside driver $index are missing."
         }
+        $inst setPlacementStatus PLACED
         $inst setOrient [$driver getOrient]
         $inst setLocation [expr {$driver_x + $offset}] $driver_y
         set offset [expr {$offset + [[$inst getMaster] getWidth]}]
     }
     incr index
-}
-foreach inst [named_insts {^spare_reference_}] {
-    $inst setPlacementStatus PLACED
 }
 global_connect
 utl::info FLW 970 "Placed $placed reference buffer spares beside the [llength $reference_drivers] drivers."
