@@ -6,11 +6,12 @@ set core [$block getCoreArea]
 # SPARE SETS
 # Cell names without the library prefix, each with its count. The fitter island doubles the
 # gates of the accumulate-enable change as synthesis maps it, and adds the other small gates
-# that its cones have taken; the general group serves later fixes anywhere. Mapped from the
-# island's own kinds, the base's cones take 45 inverters, 13 nand2_1, 11 nor2_1, 11 nand3_1 and
-# 6 nor3_1, which the island holds with some margin.
+# that its cones have taken; the general group serves later fixes anywhere. The derivative's
+# cones take 20 or4_1 (R70). The small gates and inverters are more than the change now takes,
+# since its first mapping, before the patch kept the pixel words, took 45 inverters, 11 nand3_1
+# and 6 nor3_1 (R63, R68).
 set fitter_set {
-    nand4_1 40 nor4_1 28 or4_1 18 nor2_1 12 and2_1 4 nand3_1 16 and3_1 6 or3_1 4 nor3b_1 4 a311oi_1 4
+    nand4_1 40 nor4_1 28 or4_1 24 nor2_1 12 and2_1 4 nand3_1 16 and3_1 6 or3_1 4 nor3b_1 4 a311oi_1 4
     a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 16 nor3_1 10 and4_1 4 inv_1 56 mux2_1 4
     buf_2 48 buf_4 16 sdfrtp_1 4 diode_2 32
 }
