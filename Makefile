@@ -357,18 +357,24 @@ handoff-all:
 # of each revision at each grade, from its sign-off report and IR results, for the integration
 # notes, and the new enable path's slack from the second revision's sign-off timing. The RUN
 # variables name the runs in runs/ that they belong to.
-G90_BASE_RUN ?= R49
-BASE_RUN ?= R50
-G90_ECO_RUN ?= R51
-ECO_RUN ?= R52
+G90_BASE_RUN ?= R73
+BASE_RUN ?= R74
+G90_ECO_RUN ?= R75
+ECO_RUN ?= R76
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SIGNOFF_TABLES = \
 	roi_reducer_g90:g90_base:$(G90_BASE_RUN):base roi_reducer:base:$(BASE_RUN):base \
-	roi_reducer_g90_eco:g90_eco:$(G90_ECO_RUN):eco roi_reducer_eco:eco:$(ECO_RUN):eco
+	roi_reducer_g90_eco:g90_eco:$(G90_ECO_RUN):eco roi_reducer_eco:eco:$(ECO_RUN):eco \
+	roi_reducer_m4:m4:$(M4_RUN):m4 roi_reducer_m4_eco:m4_eco:$(M4_ECO_RUN):m4_eco
 signoff-tables:
 	for entry in $(SIGNOFF_TABLES); do \
 		IFS=: read name table run revision <<< "$$entry"; \
-		results=$$(test $$revision = base && echo $(HANDOFF_RESULTS_base) || echo $(HANDOFF_RESULTS_eco)); \
+		case $$revision in \
+			base) results=$(HANDOFF_RESULTS_base) ;; \
+			eco) results=$(HANDOFF_RESULTS_eco) ;; \
+			m4) results=$(HANDOFF_RESULTS_m4) ;; \
+			*) results=$(HANDOFF_RESULTS_m4_eco) ;; \
+		esac; \
 		python3 doc/tables/signoff_tables.py build/signoff/$$name/report.json doc/tables/$${table}_signoff.rst --run $$run || exit 1; \
 		python3 doc/tables/power_tables.py build/signoff/$$name/report.json build/signoff/$$name/ir $$results/6_final.def $(TECH_LEF) \
 			doc/tables/$${table}_power.rst --run $$run || exit 1; \
@@ -379,6 +385,10 @@ signoff-tables:
 	python3 doc/tables/power_by_unit.py build/signoff/roi_reducer_g90 --run $(G90_BASE_RUN) \
 		--passes build/power/gates.log --output doc/tables/power_by_unit_g90.rst
 	python3 doc/tables/power_by_unit.py build/signoff/roi_reducer --run $(BASE_RUN) --output doc/tables/power_by_unit.rst
+	python3 doc/tables/power_by_unit.py build/signoff/roi_reducer_m4 --run $(M4_RUN) --prefix u_core. \
+		--output doc/tables/power_by_unit_m4.rst
+	python3 doc/tables/enable_slack.py build/signoff/roi_reducer_m4_eco --names $(M4_ECO_RUN) --prefix u_core. \
+		--output doc/tables/m4_eco_enable_slack.rst
 	$(MAKE) --no-print-directory capture-clocks capture-clocks-bad
 	$(MAKE) --no-print-directory port-delays
 	mkdir -p build/checks

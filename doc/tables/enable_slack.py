@@ -5,12 +5,14 @@ parser = argparse.ArgumentParser(
     description="Write the slack of the new accumulate enable paths from the second revision's sign-off timing.")
 parser.add_argument("runs", nargs="+", help="sign-off output folders, one for each grade")
 parser.add_argument("--names", nargs="+", required=True, help="name of the run that made each folder")
+parser.add_argument("--prefix", default="", help="instance prefix of a wrapper, as u_core. in the derivative")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 if len(arguments.names) != len(arguments.runs):
     sys.exit("enable_slack: give one run name for each folder")
 
-ENDPOINTS = ["u_gain_fitter.fit_enable_0$_DFF_PP0_/D", "u_gain_fitter.fit_enable_1$_DFF_PP0_/D"]
+ENDPOINTS = [arguments.prefix + "u_gain_fitter.fit_enable_0$_DFF_PP0_/D",
+             arguments.prefix + "u_gain_fitter.fit_enable_1$_DFF_PP0_/D"]
 CHECKS = [("setup", "max", "func", "ss_100C_1v60"), ("hold", "min", "func", "ff_n40C_1v95")]
 
 
@@ -46,7 +48,7 @@ for folder, name in zip(arguments.runs, arguments.names):
         paths = worst_paths(folder, mode, corner, delay, check)
         for endpoint in ENDPOINTS:
             slack, start = paths[endpoint]
-            rows.append([name, f"{check}, {corner}", endpoint.split(".")[1].split("$")[0],
+            rows.append([name, f"{check}, {corner}", endpoint[len(arguments.prefix):].split(".")[1].split("$")[0],
                          start.split("$")[0], f"{slack:+.3f}"])
 
 header = ["Run", "Check", "Endpoint", "Worst startpoint", "Slack, ns"]

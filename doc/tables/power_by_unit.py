@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("folder", help="sign-off output folder of a layout configuration")
 parser.add_argument("--run", required=True, help="name of the run that made the folder")
 parser.add_argument("--passes", help="gate_probe log with each gate's open cycles by pass")
+parser.add_argument("--prefix", default="", help="instance prefix of a wrapper, left off before a unit is named")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -99,6 +100,8 @@ if not clock_leaf_owner:
 
 # UNITS
 def named_unit(name):
+    if arguments.prefix and name.startswith(arguments.prefix):
+        name = name[len(arguments.prefix):]
     if "." in name and name.startswith("u_"):
         return name.split(".")[0]
     return None
