@@ -357,10 +357,10 @@ handoff-all:
 # of each revision at each grade, from its sign-off report and IR results, for the integration
 # notes, and the new enable path's slack from the second revision's sign-off timing. The RUN
 # variables name the runs in runs/ that they belong to.
-G90_BASE_RUN ?= R73
-BASE_RUN ?= R74
-G90_ECO_RUN ?= R75
-ECO_RUN ?= R76
+G90_BASE_RUN ?= R74
+BASE_RUN ?= R75
+G90_ECO_RUN ?= R76
+ECO_RUN ?= R77
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SIGNOFF_TABLES = \
 	roi_reducer_g90:g90_base:$(G90_BASE_RUN):base roi_reducer:base:$(BASE_RUN):base \

@@ -6,13 +6,13 @@ set core [$block getCoreArea]
 # SPARE SETS
 # Cell names without the library prefix, each with its count. The fitter island doubles the
 # gates of the accumulate-enable change as synthesis maps it, and adds the other small gates
-# that its cones have taken; the general group serves later fixes anywhere. The derivative's
-# cones take 20 or4_1 (R70). The small gates and inverters are more than the change now takes,
-# since its first mapping, before the patch kept the pixel words, took 45 inverters, 11 nand3_1
-# and 6 nor3_1 (R63, R68).
+# that its cones have taken; the general group serves later fixes anywhere. The base's cones take
+# 17 or4_1 and 6 nor2_1 (R69), the derivative's 20 or4_1 (R70). An island with room for the
+# change's first mapping, before the patch kept the pixel words (R63, R68), left global routing
+# short at channel B's south mouth (R71).
 set fitter_set {
-    nand4_1 40 nor4_1 28 or4_1 24 nor2_1 12 and2_1 4 nand3_1 16 and3_1 6 or3_1 4 nor3b_1 4 a311oi_1 4
-    a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 16 nor3_1 10 and4_1 4 inv_1 56 mux2_1 4
+    nand4_1 40 nor4_1 28 or4_1 24 nor2_1 8 and2_1 4 nand3_1 4 and3_1 6 or3_1 4 nor3b_1 4 a311oi_1 4
+    a22o_1 4 a22oi_1 4 a21oi_1 4 o21ai_0 4 nand2_1 6 nor3_1 4 and4_1 4 inv_1 4 mux2_1 4
     buf_2 48 buf_4 16 sdfrtp_1 4 diode_2 32
 }
 set ring_set {
