@@ -72,6 +72,13 @@ R63   trial, base ECO stage, stopped     n/a          n/a        n/a        n/a 
 R64   trial, derivative, sign-off        +1.221       0          +0.142     not read   0      45,278     472,862
 R65   trial, derivative ECO, stopped     n/a          n/a        n/a        n/a        n/a    n/a        n/a
 R66   trial, derivative ECO rule         n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R67   trial, derivative ECO, stopped     n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R68   trial, base ECO, stopped           n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R69   trial, base, 90 MHz, sign-off      +1.055       0          +0.138     0 edges    0      52,432     521,185
+R70   trial, derivative ECO, stopped     n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R71   trial, base, global route          not timed    n/a        n/a        72 edges   n/a    n/a        n/a
+R72   trial, derivative ECO stage        n/a          n/a        n/a        n/a        0      n/a        n/a
+R73   trial, base ECO stage              n/a          n/a        n/a        n/a        0      n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -132,4 +139,5 @@ by sign-off's slack and electrical checks at 90 MHz (runs/r53_base_rebuild.rst).
 first placements and routed trial (runs/r57_derivative_trials.rst); R57's overflow counts tracks over the router's
 adjusted capacity, with no edge short of real tracks. R59 and R60 are the derivative's first whole sign-off and its
 metal-only stage (runs/r59_derivative_signoff.rst). R61 to R66 are trial runs of release 1.5's targets in scratch
-checkouts (runs/r61_trial_runs.rst).
+checkouts (runs/r61_trial_runs.rst). R67 to R73 take both second revisions through the metal-only stage, whose
+DRC column is the router's count after the stage (runs/r67_eco_trials.rst).
