@@ -760,34 +760,40 @@ The spare set
 The set is derived from the change. Synthesis of the patched RTL maps the two new accumulate enables to the cones
 below, which end at the data inputs of the input stage's pixel registers, since those nets exist in the base. R31's
 placed ECO copied cones of 23 and 28 gates for the same enables and then needed 45 ``buf_2`` repairs, so the island
-holds more buffers than that. The power recovery's RTL changed the logic around the cones, and synthesis of its
-patch maps them to 49 gates of ten kinds, four of them new (R46), so the island now holds those kinds too.
+holds more buffers than that. The cones that the stage maps are synthesized from the island's own gate kinds, so
+that every gate has a spare of its kind, and the patch keeps the four pixel words as nets of their own, so that the
+cones start at the pixel registers' data nets. Without the kept words synthesis merged the range checks into the
+reference word's multiplexer, and the change took 125 gates, 45 of them inverters (R68). In release 1.5 the
+base's change takes 56 gates and the derivative's 44 (R72, R73).
 
-=============== ============= =================== ===========================================
-Cell            Change needs  Fitter island       Reason
-=============== ============= =================== ===========================================
-``nand4_1``     15            40                  twice the change
-``nor4_1``      10            28                  twice the change
-``or4_1``       9             18                  twice the change
-``and3_1``      3             6                   twice the change
-``nand2_1``     3             6                   twice the change
-``nor2_1``      3             6                   twice the change
-``nand3_1``     2             4                   twice the change
-``or3_1``       2             4                   twice the change
-``nor3b_1``     1             4                   twice the change, at least four
-``a311oi_1``    1             4                   twice the change, at least four
-``and2_1``      0             4                   earlier cones
-eight others    0             4 each              types of R31's cones: ``a22o_1``, ``a22oi_1``,
-                                                  ``a21oi_1``, ``o21ai_0``, ``nor3_1``,
-                                                  ``and4_1``, ``inv_1``, ``mux2_1``
-``buf_2``       0             48                  R31's 45 repairs
-``buf_4``       0             16                  repairs of longer nets
-``sdfrtp_1``    0             4                   two new flip-flops in the requirements' estimate
-``diode_2``     0             32                  antenna repair without new cells, for the
-                                                  router's bridges and the diode round
-=============== ============= =================== ===========================================
+=============== ================ =================== ===========================================
+Cell            Base, derivative Fitter island       Reason
+=============== ================ =================== ===========================================
+``nand4_1``     13, 16           40                  more than twice the change
+``nor4_1``      2, 4             28                  earlier cones (release 1.4: 10)
+``or4_1``       17, 20           24                  the derivative's change, with some margin
+``and3_1``      5, 0             6                   the base's change
+``nand2_1``     5, 0             6                   the base's change
+``nor2_1``      6, 0             8                   the base's change
+``nand3_1``     0, 2             4                   twice the change
+``nor3_1``      1, 2             4                   twice the change
+``or3_1``       1, 0             4                   at least four
+``a21oi_1``     2, 0             4                   twice the change
+``inv_1``       2, 0             4                   twice the change
+``and2_1``      1, 0             4                   at least four
+``o21ai_0``     1, 0             4                   at least four
+six others      0                4 each              kinds of earlier cones: ``nor3b_1``,
+                                                     ``a311oi_1``, ``a22o_1``, ``a22oi_1``,
+                                                     ``and4_1`` and ``mux2_1``
+``buf_2``       0                48                  R31's 45 repairs
+``buf_4``       0                16                  repairs of longer nets
+``sdfrtp_1``    0                4                   two new flip-flops in the requirements' estimate
+``diode_2``     0                32                  antenna repair without new cells, for the
+                                                     router's bridges and the diode round
+=============== ================ =================== ===========================================
 
-The change needs 49 gates. The island holds 256 cells and 46 tie cells.
+The island holds 264 cells and 57 tie cells. An island with room for R68's 125 gates, about 90 cells more, left
+global routing 72 gcell edges short at channel B's south mouth beside the enables (R71).
 
 Spares serve no function of either revision until a change uses them. They are the base's repair capacity for
 changes on frozen masks, which is why they are kept despite the rule that every cell serves the function. They are
@@ -803,12 +809,14 @@ The detailed placer then legalizes them with the rest.
 
 * Fitter island: 311 cells, 51 of them tie cells, in a 70 um wide band of rows centred on the two enable registers
   (252 before the power recovery).
-* Reference buffers: 48 ``buf_2``, 16 ``buf_4`` and 6 tie cells in a 60 um band centred on the 32 gates that drive
-  the reference pixel registers' data inputs. These are weak gates (13 of them ``o21ai_0``) about 150 um east of
-  the enables, and a tap at the fitter island breaks their slew limit, so the change splits such a net with a buffer
-  beside its driver. Held through the second global placement, these buffers pushed cells out of channel B's south
-  mouth and global routing fell short (R34). They are therefore placed after it, at the drivers' final places, into
-  room that a 45% blockage keeps there during that placement, and the legalizer fits them in.
+* Reference buffers: a ``buf_4`` and a ``buf_2`` with their own tie cell beside each of the 32 gates that drive
+  the reference pixel registers' data inputs, 96 cells. These are weak gates (13 of them ``o21ai_0`` in R49)
+  east of the enables, and a tap at the fitter island breaks their slew limit, so the change splits such a net
+  with a buffer beside its driver. In one 60 um band at the drivers' centre, as up to release 1.4, the derivative's
+  farthest driver found its nearest free buffer 75 um away (R67). Held through the second global placement, these
+  buffers pushed cells out of channel B's south mouth and global routing fell short (R34). They are therefore
+  placed after it, at the drivers' final places, into room that a 45% blockage keeps there during that placement,
+  and the legalizer fits them in.
 * Ring island: 44 cells in a 40 um band centred on the ring node's 32 read value registers, which the read select
   feeds. It holds 2 to 4 of ``nand2_1``, ``nor2_1``, ``a22oi_1``, ``a21oi_1``, ``o21ai_0``, ``inv_1``, ``buf_2``,
   ``mux2_1``, ``nand4_1``, ``nor4_1``, ``sdfrtp_1`` and ``diode_2``.
@@ -820,11 +828,12 @@ The detailed placer then legalizes them with the rest.
   ``xor2_1``, ``sdfrtp_1`` and ``diode_2``, 105 um2. The 18 groups in channels A to C also hold six ``buf_2`` and
   two ``buf_4`` for the long nets from the capture flip-flops to the fitter (R48), 26 cells each with their ties.
 
-The floorplan check holds every fitter island cell within 60 um of both enables, every reference buffer within 60 um
-of its drivers' centre and every ring island cell within 60 um of the read value registers' centre, and counts the
+The floorplan check holds every fitter island cell within 60 um of both enables, every reference buffer within 20 um
+of its nearest driver and every ring island cell within 60 um of the read value registers' centre, and counts the
 general groups of each region.
 
-In all, 1,097 spare cells of 7,173 um2, 1.5% of R30's cell area, in releases 1.2 and 1.3, and 1,318 in release 1.4.
+In all, 1,097 spare cells of 7,173 um2, 1.5% of R30's cell area, in releases 1.2 and 1.3, 1,318 in release 1.4 and
+1,354 in release 1.5.
 They count in the starting utilization, which they raised from 38.5% to 39.1% of the core outside the macros.
 
 Ties and flip-flops
@@ -860,7 +869,12 @@ The metal-only change
 A scripted stage on the routed and filled base database makes the second revision:
 
 * maps each gate of the patched netlist's changed cones onto a free spare of the same cell, fitter island first,
-  placed near the cells that it connects to, and flips the two ``ID`` bits
+  placed near the cells that it connects to, and flips the two ``ID`` bits. Gates of the same kind and inputs share
+  one spare
+* ties each new input to the nearest copy of its net, through buffers and inverters, that carries its polarity,
+  and takes the complement of a net from an existing copy before a spare inverter. Repair carries long nets through
+  inverter pairs, and the derivative's captured words otherwise tied the fitter's new inputs to the capture
+  registers 500 to 820 um away (R65, runs/r67_eco_trials.rst)
 * rewires the spares from their tie nets to the cones' nets and reroutes only the changed nets, on met1 to met4
 * adds, removes, moves and resizes no cell and leaves the filler and decap cells as they are, which the stage
   itself compares before it writes its result, and sign-off's ``[frozen]`` table compares as ``base_layers``. The
