@@ -349,7 +349,7 @@ signoff-m4-eco: m4-run-names m4-eco-vectors m4-eco-flow m4-eco-metal-bad m4-eco-
 
 handoff-all:
 	$(MAKE) --no-print-directory handoff-base handoff-eco handoff-check-base handoff-check-eco handoff-check-bad doc-tables
-	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad $(M4_VARS) REVISION=m4
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-bad doc-tables-revision $(M4_VARS) REVISION=m4
 	$(MAKE) --no-print-directory handoff handoff-check $(M4_VARS) REVISION=m4_eco
 	$(MAKE) --no-print-directory signoff-tables
 
