@@ -99,14 +99,14 @@ $(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONE
 		|| { rm -f $@; tail -20 $(ECO_STAGE_LOG); exit 1; }
 	grep -E '^ECO ' $(ECO_STAGE_LOG)
 
-# Without the islands the general groups hold no and2_1 or or4_1, so the stage must stop on a
-# missing spare and write nothing. With a spare moved by one site before its instance check, the
+# Without the islands the general groups hold no and2_1 or or4_1, so the stage must stop on the
+# kinds that it lacks and write nothing. With a spare moved by one site before its instance check, the
 # stage must stop there.
 eco-metal-bad: $(ECO_RESULTS)/5_3_fillcell_base.odb $(ECO_CONES) $(ECO_SRAM_LIB) $(ECO_SRAM_LEF)
 	mkdir -p $(ECO_WORK)/bad
 	! ECO_DATABASE=$< ECO_OUTPUT=$(ECO_WORK)/bad/5_3_fillcell.odb $(ECO_STAGE) ECO_SPARE_ISLANDS=none $(ECO_METAL) \
 		> $(ECO_WORK)/bad/eco_metal.log 2>&1
-	grep 'FLW-1211.*No free spare sky130_fd_sc_hd__' $(ECO_WORK)/bad/eco_metal.log
+	grep 'FLW-1342.*The spares lack .*sky130_fd_sc_hd__or4_1' $(ECO_WORK)/bad/eco_metal.log
 	test ! -e $(ECO_WORK)/bad/5_3_fillcell.odb
 	mkdir -p $(ECO_WORK)/moved
 	sed '/^# INSTANCE CHECK$$/r tests/cases/eco_metal_moved_cell.tcl' flow/eco_metal.tcl > $(ECO_WORK)/moved/eco_metal.tcl
