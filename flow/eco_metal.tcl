@@ -1000,7 +1000,7 @@ proc check_changes {title share} {
 # Only spare buffers and rewiring mend a change. A net over a limit gets the spare buffer nearest
 # its driver, which takes over all its loads, so that the driver sees one short wire. The near
 # loads then arrive a buffer later, which the check of the new paths covers. An endpoint short of
-# hold gets a buf_2 beside it, and a path short of setup has the other loads of its most loaded
+# hold gets buf_2 beside it, and a path short of setup has the other loads of its most loaded
 # net moved behind a buffer among them, a buf_4 while one is free.
 set buffers {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2}
 set mends {}
@@ -1062,11 +1062,19 @@ proc mend_limit {net} {
     return ""
 }
 
+# A hold miss gets a chain of buf_2 at its pin, one for every 0.07 ns of the miss and at most
+# three in a round. One buf_2 delays a short path by 0.06 to 0.10 ns at ff_n40C_1v95, and a
+# planted miss of 0.23 ns was still 0.004 ns short after three rounds of one buffer each (R76).
+set hold_buffer_delay 0.07
 proc mend_hold {path_end} {
     set pin [get_property $path_end endpoint]
     set iterm [sta::sta_to_db_pin $pin]
-    set buffer [take_spare sky130_fd_sc_hd__buf_2 {*}[pin_center $iterm] 0 "hold at [get_full_name $pin]"]
-    buffer_loads [$iterm getNet] [list $iterm] $buffer "hold at [get_full_name $pin]"
+    set miss [expr {-[get_property $path_end slack]}]
+    set count [expr {min(3, max(1, int(ceil($miss / $::hold_buffer_delay))))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [take_spare sky130_fd_sc_hd__buf_2 {*}[pin_center $iterm] 0 "hold at [get_full_name $pin]"]
+        buffer_loads [$iterm getNet] [list $iterm] $buffer "hold at [get_full_name $pin]"
+    }
 }
 
 # A side load moves only with this much setup slack of its own. A load with less often leads

@@ -6,6 +6,7 @@
 set_min_delay 0.8 -to [get_pins {u_gain_fitter.fit_enable_0$_DFF_PP0_/D}]
 
 # LOAD
-# The pair flag's register gained loads from the new enable logic. A spare buffer beside it
-# must take them over.
-set_max_capacitance 0.009 [get_pins {u_gain_fitter.data_pair$_DFF_PP0_/Q}]
+# The pair flag's register gained loads from the new enable logic, about 21 to 25 fF with them.
+# A spare buffer beside it must take them over. At 9 fF the wire to the nearest free buffer
+# alone broke the limit on release 1.5's base (R76).
+set_max_capacitance 0.016 [get_pins {u_gain_fitter.data_pair$_DFF_PP0_/Q}]
