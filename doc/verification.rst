@@ -743,3 +743,20 @@ reset, the ALPHA limit that the stitch datapath applies again and the offset cle
 derivative, registers that every use sets first (``prefetching``, ``ref_waiting`` and a synchronizer's second
 stage) and a window macro's clock gate not forced open in reset, which changes only idle edges at the macro. The
 runs took about 40 s together on each design.
+
+Second revisions in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second revision's patch now keeps the four pixel words that the input stage loads as nets of their own (``(*
+keep *)`` on ``live_word_0`` to ``reference_word_1``), and the pixel registers load them. The function is the
+patch's as before, and the words only fix where synthesis may join the range checks to the multiplexers. The four
+planted faults follow the patch's new lines, with the same wrong rules as before (``tests/cases/eco_fault_*.patch``).
+
+The metal-only stage changed in three ways, each seen to matter in a trial (runs/r67_eco_trials.rst): a new input
+takes the nearest copy of its net through buffers and inverters with its own polarity, gates of the same kind and
+inputs share one spare, and a hold miss takes a chain of up to three spare buffers in a round. Its bad cases were
+brought in line. ``make eco-metal-bad`` now expects the stage to name every kind that it lacks (FLW-1342) without the
+islands' spares, and ``make eco-metal-mend`` plants a load limit of 16 fF on the pair flag in place of 9 fF, since on
+release 1.5's base the wire to the nearest free spare buffer alone took the net over 9 fF. The planted hold miss is
+unchanged and takes four buffers on the base and six on the derivative. ``make eco-metal-diodes`` and ``make
+eco-metal-mend-setup`` fail on the new layouts and stand in ``signoff/pending``.
