@@ -1307,7 +1307,8 @@ window 2    north-east     N           data edge south, corner west
 Columns from west to east are a west margin of 97.98 um, a macro of 683.1 um, a middle channel of 108.1 um, a
 macro and an east margin of 99.82 um, all whole sites, 1,672.10 um. Rows are 416.54 um of macro, a central channel
 of 431.72 um and 416.54 um of macro, 465 rows or 1,264.80 um. The core is thus 2,114,872 um2 (1.32:1) with 976,718
-um2 outside the macros, where the start fills 44.0% (45.5% of the rows). The core starts two rows up, 5.44 um above
+um2 outside the macros, where the start fills 44.0% (45.5% of the rows). With release 1.5's spare set, 6,053 um2, the
+floorplan check measures 44.1% (45.6% of the rows). The core starts two rows up, 5.44 um above
 the die's edge, so that the south row's top edge lies 1.08 um and the north row's 0.64 um above a line of the 6.9 um
 routing grid, where rows of these macros have routed. The die adds six sites on the west and east and one row on
 the north, 1,677.62 x 1,272.96 um or 2,135,543 um2, against the specification's 2,200,000 um2.
