@@ -744,6 +744,10 @@ derivative, registers that every use sets first (``prefetching``, ``ref_waiting`
 stage) and a window macro's clock gate not forced open in reset, which changes only idle edges at the macro. The
 runs took about 40 s together on each design.
 
+Sign-off gives each survivor's equivalence proof 20 s and its analysis of unused reads 16 s of CPU time. A mutant
+run of the base with ``patience = 4`` (commit d440acd, ``--only mutants``, 248 s) kept both limits and the same five
+survivors, so the setting is not used. The base's score stays 25 of 30 and is listed in ``signoff/pending``.
+
 Second revisions in release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -85,6 +85,12 @@ R76   release 1.5, ECO, 90 MHz           +0.183       0          +0.133     n/a 
 R77   release 1.5, ECO, 75 MHz           +2.405       0          +0.133     n/a        0      51,744     516,938
 R78   release 1.5, derivative            +1.401       0          +0.144     0 edges    0      45,397     479,875
 R79   release 1.5, derivative ECO        +1.401       0          +0.144     n/a        0      45,397     479,875
+R80   release 1.5, base, 90 MHz          +0.201       0          +0.133     0 edges    0      51,744     516,938
+R81   release 1.5, base, 75 MHz          +2.423       0          +0.133     0 edges    0      51,744     516,938
+R82   release 1.5, ECO, 90 MHz           +0.183       0          +0.133     n/a        0      51,744     516,938
+R83   release 1.5, ECO, 75 MHz           +2.405       0          +0.133     n/a        0      51,744     516,938
+R84   release 1.5, derivative            +1.401       0          +0.144     0 edges    0      45,397     479,875
+R85   release 1.5, derivative ECO        +1.401       0          +0.144     n/a        0      45,397     479,875
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -147,4 +153,6 @@ adjusted capacity, with no edge short of real tracks. R59 and R60 are the deriva
 metal-only stage (runs/r59_derivative_signoff.rst). R61 to R66 are trial runs of release 1.5's targets in scratch
 checkouts (runs/r61_trial_runs.rst). R67 to R73 take both second revisions through the metal-only stage, whose
 DRC column is the router's count after the stage (runs/r67_eco_trials.rst). R74 to R79 are release 1.5 from ``make signoff`` on a
-clean checkout of commit 55c7504, with R79 judged again on commit 6938084 (runs/r74_release.rst).
+clean checkout of commit 55c7504, with R79 judged again on commit 6938084 (runs/r74_release.rst). R80 to R85 repeat
+them on a clean checkout of commit d440acd, all six from one commit, with the same layouts and figures
+(runs/r80_release.rst).

@@ -2,8 +2,9 @@ R74 to R79: release 1.5
 =======================
 
 ``make signoff FLOW_THREADS=8 M4_RUN=R78 M4_ECO_RUN=R79`` ran on a clean checkout of commit 55c7504 and ended with
-exit code 0 after 152 (beside a second checkout of the same targets for part of the time) minutes. It rebuilt both designs from the RTL to GDS, made both second revisions by
-the metal-only stage, and ran the sign-off command with ``--record`` on all six configurations. The derivative's second revision's
+exit code 0 after 152 minutes, with a second checkout of the same targets running beside it for part of the time.
+It rebuilt both designs from the RTL to GDS, made both second revisions by the metal-only stage, and ran the
+sign-off command with ``--record`` on all six configurations. The derivative's second revision's
 configuration had empty IR sources, so that run fed every met5 strap along its length and read 0.11%. Commit
 6938084 gives it the chip's strap ends, as in the derivative's, and R79 is the run of ``signoff run
 signoff/roi_reducer_m4_eco.toml --record`` on that commit in the same checkout, with its rail and sign-off tables
