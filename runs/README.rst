@@ -91,6 +91,8 @@ R82   release 1.5, ECO, 90 MHz           +0.183       0          +0.133     n/a 
 R83   release 1.5, ECO, 75 MHz           +2.405       0          +0.133     n/a        0      51,744     516,938
 R84   release 1.5, derivative            +1.401       0          +0.144     0 edges    0      45,397     479,875
 R85   release 1.5, derivative ECO        +1.401       0          +0.144     n/a        0      45,397     479,875
+R86   trial, derivative, diode round     n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R87   trial, derivative, diode round     n/a          n/a        n/a        n/a        n/a    n/a        n/a
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -155,4 +157,5 @@ checkouts (runs/r61_trial_runs.rst). R67 to R73 take both second revisions throu
 DRC column is the router's count after the stage (runs/r67_eco_trials.rst). R74 to R79 are release 1.5 from ``make signoff`` on a
 clean checkout of commit 55c7504, with R79 judged again on commit 6938084 (runs/r74_release.rst). R80 to R85 repeat
 them on a clean checkout of commit d440acd, all six from one commit, with the same layouts and figures
-(runs/r80_release.rst).
+(runs/r80_release.rst). R86 and R87 are trial layouts of the derivative with part of the fitter island's diodes at
+the hub, run through the spare-diode round only (runs/r80_release.rst).

@@ -71,6 +71,26 @@ The derivative's spare diodes stand in the fitter island and one in each general
 hub's read stage. The second revision itself routes with the router's bridges and no antenna violation (R85's
 antenna check).
 
+Two trial layouts of the derivative in a scratch checkout then moved part of the fitter island's 32 diodes, so that
+the spare set keeps its kinds and counts, and ran the derivative's flow, its metal-only stage and ``make
+m4-eco-metal-diodes`` with the new groups among the stage's islands. Neither was adopted:
+
+====== ======================================================= ============================================
+Run    Diodes                                                  Spare-diode round
+====== ======================================================= ============================================
+R86    16 beside the read stage's live word registers, 16 in   17, 7, 4 and 2 nets over the rule, stopped
+       the island                                              after three rounds (FLW-1224)
+R87    14 beside the read stage, 12 beside the fitter's south  21 and then 10 nets over the rule, which the
+       pixel row, 6 in the island                              free diodes within 200 um could not all
+                                                               serve (FLW-1237)
+====== ======================================================= ============================================
+
+A diode beside a violating pin often left its net over the rule, for example ``net1304`` at 2.59, 2.33 and then
+2.24 times the met3 limit with a diode 30 to 52 um from the pin in each round of R86. We did not trace where the
+router tied each diode in, so why one diode did not cure such a net is not known. The captured words that the
+change taps run on met3 from the capture row to the hub, and with the router's cure off they need more diodes than
+the spare set's 32. The trials changed no committed file.
+
 What was not run: ``make eco-metal-diodes`` and ``make eco-metal-mend-setup`` inside ``make signoff`` (both stand in
 ``signoff/pending``), and the lock check, which had nothing to compare in the clean clone's folder and passes in the
 project's checkout.
