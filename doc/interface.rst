@@ -156,7 +156,7 @@ region of interest X0 <= x < X1, Y0 <= y < Y1:
   - pred = clamp(floor(g_rel x P / 2^14) + o_rel, 0, 65535)
   - blend = pred + floor(ALPHA x (eq - pred) / 2^8)
   - the distance d = max(dx, dy), with dx = X0 - x where x < X0, x - X1 + 1 where x >= X1 and otherwise 0, and dy
-    likewise for rows
+    likewise for rows. The clauses apply in this order, which matters only when X0 > X1 or Y0 > Y1.
   - for d < 2^SEAM_SHIFT the output is eq + floor((blend - eq) x d / 2^SEAM_SHIFT), and otherwise blend
 
 The seam band is thus 2^SEAM_SHIFT - 1 pixels wide, and with SEAM_SHIFT = 0 there is no band. Every result lies in
@@ -165,7 +165,7 @@ The seam band is thus 2^SEAM_SHIFT - 1 pixels wide, and with SEAM_SHIFT = 0 ther
 Completion. A frame is complete when its last output beat has been accepted. Its stored values are then updated,
 the frame counter counts it, and the next frame may start.
 
-Throughput. The block has 30 search lanes, so a tile's search takes S = 1,024 x ceil(289 / 30) = 10,240 cycles.
+Throughput. The block has 30 search lanes, so a tile's search takes S = 1,024 x ceil(289 / 30) + 62 = 10,302 cycles.
 With every stream always ready, a frame takes about 1,152 + T x S + 512 + 300 + HEIGHT x WIDTH / 2 cycles,
 from the cycle the ``tuser`` beat is offered to the cycle the last output beat is accepted. A 256 x 256 frame with
 four tiles must complete within 90,000 cycles.
@@ -234,7 +234,8 @@ nothing.
 
 A full-field frame is marked by writing 1 to bit 0 of ``FULL_FIELD``, which flips the register's ``TOGGLE`` bit.
 When a frame's snapshot holds a ``TOGGLE`` that differs from the one the core last saw, the stored values are set to
-g_prev = 16,384 (1.0), o_prev = 0 and median (0, 0) before that frame is processed. A core reset sets the same
+g_prev = 16,384 (1.0), o_prev = 0 and median (0, 0) before that frame is processed. These values stay when that
+frame is abandoned. A core reset sets the same
 values and takes ``TOGGLE`` as 0. After a ring reset alone ``TOGGLE`` is 0 again, so if it was 1 the next frame
 also starts from the full-field values.
 
@@ -247,14 +248,16 @@ waiting at the input during that time abandons the frame, in any phase, within f
 * The block stops accepting beats of the abandoned frame. The ``tuser`` beat, which the input buffer may already
   have accepted, is the first beat of the next frame. That frame's snapshot is taken after the abandon, so a ring
   write or ring reset made up to the snapshot counts for it.
-* Output beats of stitch-pass pixels accepted before the abandon are still sent, so the compositor sees a short
-  last line without ``tlast``. The next frame starts, and takes its snapshot, only once they have all been accepted.
-  A stalled compositor therefore holds the next frame back.
+* Output beats are sent for the stitch beats whose live and reference beats were both accepted up to the first
+  rising edge at which the ``tuser`` beat is offered, so the compositor sees a short last line without ``tlast``.
+  The next frame starts, and takes its snapshot, only once they have all been accepted. A stalled compositor
+  therefore holds the next frame back.
 * A search, rescan or solve that is running when the frame is abandoned runs to its end before the next frame
   starts. An abandon during a search can therefore hold the next frame back by up to one tile's search (10,302
-  cycles).
+  cycles). A solve that ends after the abandon sends no ``dma_shift`` pulse and changes no register.
 * Reference beats left over from the abandoned frame are discarded while the next frame waits for its reference
-  ``tuser``.
+  ``tuser``. The DMA offers the abandoning ``tuser`` only once the frame's reference ``tuser`` has been accepted or
+  while it is not on offer, and in the second case never sends it, since the next frame would take it as its own.
 * The stored values are unchanged, the abandon counter counts the frame, and a ``dma_shift`` pulse already sent is
   not withdrawn.
 
@@ -266,7 +269,7 @@ Stream errors
 
 Pixels are placed by count, never by the side-band bits. A ``tlast`` missing where a line ends, or present elsewhere,
 on either stream, and a reference ``tuser`` on any beat but the frame's first reference beat, each add one to the
-saturating error counter ``STREAM_ERRORS``. Nothing else changes.
+saturating error counter ``STREAM_ERRORS``. Nothing else changes. Beats that the block discards add no error.
 
 Register ring
 -------------
@@ -294,7 +297,8 @@ addresses return 0.
 Registers
 ---------
 
-Configuration registers are in the ring domain. Unused bits read 0.
+Configuration registers are in the ring domain. Unused bits read 0. Every field reads back as written, also a value
+that the core takes as another.
 
 ======= ============ ====== ========== ==================================================================
 Address Name         Access Reset      Fields
@@ -321,7 +325,8 @@ in the registers on the third ``ring_clk`` edge after that one, so a value that 
 third to the tenth ``ring_clk`` edge after the ``clk`` edge that sets it. After a ring reset the registers read 0
 until the first transfer, which takes the core's values after the fourth ``ring_clk`` edge from the end of the reset
 and lands on the seventh: a read whose command word arrives on the sixth edge returns 0, and one that arrives on the
-seventh returns the core's values. Core values are 0 after a core reset. These times hold for any phase between the
+seventh returns the core's values. Core values are 0 after a core reset. They count as set on the ``clk`` edge that
+ends the reset. These times hold for any phase between the
 two clocks, because three ``clk`` cycles at 75 or 90 MHz are shorter than one ``ring_clk`` cycle at 20 MHz.
 
 Configuration snapshot
@@ -339,8 +344,8 @@ Resets
 
 Both resets assert asynchronously and release on their own clock. Each clock must run while its reset is asserted.
 A reset ends on the second rising edge of its own clock after its pin rises, when its reset synchronizer releases
-the logic. Ring words that arrive before then are dropped like words during reset, and ``dma_live_tready`` and
-``dma_ref_tready`` rise in the first cycle after the end at the earliest.
+the logic. Ring words that arrive before then, or on that edge, are dropped like words during reset, and
+``dma_live_tready`` and ``dma_ref_tready`` rise in the first cycle after the end at the earliest.
 
 ========== ======================= ==================================================================================
 Reset      Minimum length          Effect
@@ -348,7 +353,11 @@ Reset      Minimum length          Effect
 rst_n      16 ``clk`` cycles       Clears the core: the frame in progress is dropped without counting, the stored
                                    values take their full-field values, the core's counters and ``dma_shift`` go to
                                    0, both ``tready`` outputs and ``cmp_tvalid`` go low. Registers and the ring
-                                   keep working.
+                                   keep working. The DMA may go on with the dropped frame's beats or skip to the
+                                   next frame. What it still sends of the dropped frame is discarded, except that
+                                   frame's reference ``tuser`` if the block had not accepted it, which the DMA
+                                   therefore never sends after the reset, since the next frame would take it as its
+                                   own.
 ring_rst_n 4 ``ring_clk`` cycles   Clears the ring node and the registers to their reset values, and drops the words
                                    inside the node. ``ring_out_valid`` is low. The core keeps processing, and a
                                    frame that needs a snapshot waits for the ring to leave reset.

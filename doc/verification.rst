@@ -35,8 +35,10 @@ from the frame's snapshot, and a live ``tuser`` before the frame's last live sti
 stitch pass of an abandoned frame gives one output beat for each live stitch beat that was sent. Stream errors are
 counted on every beat that the frame takes, against the line lengths of each pass.
 
-``frame_cycles`` gives the specification's estimate of a frame's length with every stream ready. For the
-workload frame (256 x 256, four tiles) it is 75,692 cycles at the design's 30 lanes.
+``frame_cycles`` estimates a frame's length with every stream ready, with a search of 1,024 x ceil(289 / 30) =
+10,240 cycles, 62 fewer than the specification's S. The generator times its abandons by it, and the testbench
+holds the workload's cycle count within 1% of it. For the workload frame (256 x 256, four tiles) it is 75,692
+cycles at the design's 30 lanes.
 
 Where the specification leaves a choice, the model takes the following one:
 
@@ -46,12 +48,6 @@ Where the specification leaves a choice, the model takes the following one:
   pair. No case reaches num < 0.
 * The offset o never reaches its saturation limits, because g is at most 65,535 and the mean reference pixel at
   most 65,535, which bounds o to -262,137 .. 65,535. The saturation of o_rel is reached.
-* Beats that the block discards are not checked for ``tlast`` or ``tuser``. These are live beats before a frame's
-  ``tuser``, reference beats before a frame's reference ``tuser``, and beats left over from an abandoned frame.
-  The generator sends such beats with ``tlast`` and ``tuser`` low, and the reference beats of abandoned frames in
-  their proper places, so that neither reading changes the count.
-* The core compares ``TOGGLE`` at every snapshot, also for a frame that is later abandoned. The full-field values
-  set at that snapshot therefore remain after the abandon.
 * After an abandoned frame the previous output is the output of the last completed frame. The next frame's shift is
   measured from that frame's median, so the DMA moves that output.
 
