@@ -92,7 +92,8 @@ until every output beat of the previous frame has been accepted by the composito
 
 Reference stream alignment. From the start of a frame until the beat with ``dma_ref_tuser`` arrives, reference
 beats are accepted and discarded. That beat is the first beat of window 0. A reference ``tuser`` on any later beat
-of the frame is an ordinary beat, counted as a stream error.
+of the frame is an ordinary beat, counted as a stream error. Reference beats after the frame's last one wait at the
+input until the next frame starts.
 
 Tile loading. The block holds two tiles with their windows at a time, in buffers 0 and 1 (tile t in buffer
 t mod 2). The live and reference beats of tile t are accepted independently, each stream at its own pace, once the
@@ -353,11 +354,11 @@ Reset      Minimum length          Effect
 rst_n      16 ``clk`` cycles       Clears the core: the frame in progress is dropped without counting, the stored
                                    values take their full-field values, the core's counters and ``dma_shift`` go to
                                    0, both ``tready`` outputs and ``cmp_tvalid`` go low. Registers and the ring
-                                   keep working. The DMA may go on with the dropped frame's beats or skip to the
-                                   next frame. What it still sends of the dropped frame is discarded, except that
-                                   frame's reference ``tuser`` if the block had not accepted it, which the DMA
-                                   therefore never sends after the reset, since the next frame would take it as its
-                                   own.
+                                   keep working. No beat of a later frame is lost. The DMA may go on with the
+                                   dropped frame's beats or skip to the next frame. What it still sends of the
+                                   dropped frame is discarded, except that frame's reference ``tuser`` if the block
+                                   had not accepted it, which the DMA therefore never sends after the reset, since
+                                   the next frame would take it as its own.
 ring_rst_n 4 ``ring_clk`` cycles   Clears the ring node and the registers to their reset values, and drops the words
                                    inside the node. ``ring_out_valid`` is low. The core keeps processing, and a
                                    frame that needs a snapshot waits for the ring to leave reset.

@@ -265,6 +265,8 @@ module roi_reducer #(
     .live_port_valid (dma_live_tvalid),
     .live_port_user  (dma_live_tuser),
     .live_port_ready (dma_live_tready),
+    .ref_port_valid  (dma_ref_tvalid),
+    .ref_port_ready  (dma_ref_tready),
     .live_hold       (live_hold),
     .ref_hold        (ref_hold),
     .live_valid      (live_head_valid),

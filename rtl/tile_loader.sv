@@ -24,6 +24,8 @@ module tile_loader #(
   input  logic        live_port_valid,
   input  logic        live_port_user,
   input  logic        live_port_ready,
+  input  logic        ref_port_valid,
+  input  logic        ref_port_ready,
   output logic        live_hold,
   output logic        ref_hold,
 
@@ -81,6 +83,10 @@ module tile_loader #(
   logic        tile_blocked;
   logic        junk_waiting;
   logic        ref_frame;        // reference beats are admitted for the frame
+  logic        ref_accept;
+  logic [1:0]  ref_occupancy;    // beats in the reference input buffer
+  logic        ref_admitted;     // every reference beat of the frame has been admitted
+  logic        ref_final;        // the next reference beat admitted is the frame's last
 
   // Live stream
   logic        live_started;
@@ -120,6 +126,9 @@ module tile_loader #(
   logic        stitch_take;
   logic        stitch_line_end;
   logic        stitch_frame_end;
+  logic        stitch_one_left;
+  logic        stitch_two_left;
+  logic        stitch_three_left;
 
   // Completion and errors
   logic [1:0]  buffer_filled;
@@ -154,12 +163,14 @@ module tile_loader #(
   assign tile_blocked = !stitch_enable && (tile_admitted || ((tile_left == 14'd1) && frame_accept));
   assign junk_waiting = live_port_valid && !live_port_user && !live_accept;
   assign live_hold = port_frame ? (early_now || tile_blocked || port_done) : (next_pending || !junk_waiting);
-  assign ref_hold = !ref_frame || early_now;
+  assign ref_accept = ref_port_valid && ref_port_ready;
+  assign ref_hold = !ref_frame || early_now || ref_admitted || (ref_final && ref_accept);
   assign frame_request = live_valid ? live_user : port_tuser;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_occupancy <= 2'd0;
+      ref_occupancy <= 2'd0;
       port_frame <= 1'b0;
       first_admitted <= 1'b0;
       next_pending <= 1'b0;
@@ -168,6 +179,7 @@ module tile_loader #(
       ref_frame <= 1'b0;
     end else begin
       live_occupancy <= live_occupancy + {1'b0, live_accept} - {1'b0, live_pop};
+      ref_occupancy <= ref_occupancy + {1'b0, ref_accept} - {1'b0, ref_pop};
       port_tuser <= live_port_valid && live_port_user;
       if (frame_start) begin
         port_frame <= 1'b1;
@@ -237,6 +249,18 @@ module tile_loader #(
       port_column <= port_column + 10'd1;
     end
   end
+
+  // REFERENCE PORT CLOSE
+  // The reference port closes once the frame's last stitch beat is in its input buffer, counted as the pairs that
+  // the stitch pass still has to take less the beats already buffered. Left open, it would take the next frame's
+  // first beats, and a core reset before that frame starts would clear them. The stitch position is near its end
+  // only in the stitch pass, because a frame has at least 32 lines of 32 beats.
+  assign stitch_one_left = (stitch_row == last_row) && (stitch_column == last_column);
+  assign stitch_two_left = (stitch_row == last_row) && (stitch_column == last_column - 10'd1);
+  assign stitch_three_left = (stitch_row == last_row) && (stitch_column == last_column - 10'd2);
+  assign ref_admitted = ((ref_occupancy == 2'd1) && stitch_one_left) || ((ref_occupancy == 2'd2) && stitch_two_left);
+  assign ref_final = ((ref_occupancy == 2'd0) && stitch_one_left) || ((ref_occupancy == 2'd1) && stitch_two_left)
+    || ((ref_occupancy == 2'd2) && stitch_three_left);
 
   // LIVE ACCEPTANCE
   // Only the frame's first beat may carry tuser, since a later one starts the next frame.
