@@ -50,7 +50,7 @@
     ],
     "seconds": 25,
     "timescale": "1ns/1ps",
-    "defines": {"BENCH_TOP": "roi_reducer", "ID_EXPECTED": "524F4905"},
+    "defines": {"BENCH_TOP": "roi_reducer", "ID_EXPECTED": "524F4907"},
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stalls +seed=2",

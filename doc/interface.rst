@@ -222,8 +222,8 @@ Identification values
 ======================== ============== ================
 Build                    Base revision  Second revision
 ======================== ============== ================
-``roi_reducer``          0x524F4905     0x524F4906
-``roi_reducer_m4``       0x524F4D01     0x524F4D02
+``roi_reducer``          0x524F4907     0x524F4908
+``roi_reducer_m4``       0x524F4D03     0x524F4D04
 ======================== ============== ================
 
 Stored values

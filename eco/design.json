@@ -50,7 +50,7 @@
     ],
     "seconds": 25,
     "timescale": "1ns/1ps",
-    "defines": {"BENCH_TOP": "roi_reducer", "ID_EXPECTED": "524F4906"},
+    "defines": {"BENCH_TOP": "roi_reducer", "ID_EXPECTED": "524F4908"},
     "plusargs": [
       "+test=workload +seed=1 +vectors=build/eco/vectors",
       "+test=stalls +seed=2 +vectors=build/eco/vectors",

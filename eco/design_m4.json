@@ -40,7 +40,7 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "roi_reducer_tb",
-    "defines": {"BENCH_TOP": "roi_reducer_m4", "ID_EXPECTED": "524F4D02"},
+    "defines": {"BENCH_TOP": "roi_reducer_m4", "ID_EXPECTED": "524F4D04"},
     "files": [
       "build/eco/src/tb/pass_through_check.sv",
       "build/eco/src/tb/stream_hold_check.sv",

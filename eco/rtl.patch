@@ -77,8 +77,8 @@
    parameter int LANES = 30,
    parameter int RING_NODE = 1,
    parameter int TILE_BUFFERS = 2,
--  parameter logic [31:0] ID = 32'h524F_4905
-+  parameter logic [31:0] ID = 32'h524F_4906
+-  parameter logic [31:0] ID = 32'h524F_4907
++  parameter logic [31:0] ID = 32'h524F_4908
  ) (
    input  logic        clk,
    input  logic        rst_n,
@@ -88,8 +88,8 @@
  
    roi_reducer #(
      .TILE_BUFFERS (1),
--    .ID           (32'h524F_4D01)
-+    .ID           (32'h524F_4D02)
+-    .ID           (32'h524F_4D03)
++    .ID           (32'h524F_4D04)
    ) u_core (
      .*
    );

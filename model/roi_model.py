@@ -60,7 +60,7 @@ SHIFT = 0x13
 ERRORS = 0x14
 
 # ID by revision and tile buffers: roi_reducer has two buffers and roi_reducer_m4 one
-ID_VALUES = {(BASE, 2): 0x524F4905, (ECO, 2): 0x524F4906, (BASE, 1): 0x524F4D01, (ECO, 1): 0x524F4D02}
+ID_VALUES = {(BASE, 2): 0x524F4907, (ECO, 2): 0x524F4908, (BASE, 1): 0x524F4D03, (ECO, 1): 0x524F4D04}
 
 RESET_VALUES = {
     FRAME_SIZE: 0x01000100,

@@ -191,7 +191,7 @@ def test_register_fields_and_limits():
     registers.write(model.ID, 0)
     registers.write(0x08, 0xFFFFFFFF)
     assert registers.read(model.FRAME_SIZE) == 0x00200040
-    assert registers.read(model.ID) == 0x524F4905
+    assert registers.read(model.ID) == 0x524F4907
     assert registers.read(0x08) == 0
     config = registers.snapshot()
     assert (config.width, config.height, config.tile_count, config.alpha, config.seam_shift) == (64, 32, 1, 256, 6)
@@ -320,16 +320,16 @@ def test_base_revision_counts_every_pair():
 
 
 def test_id_tells_the_revisions_apart():
-    assert model.RoiReducer().read(model.ID) == 0x524F4905
+    assert model.RoiReducer().read(model.ID) == 0x524F4907
     second = model.RoiReducer(model.ECO)
-    assert second.read(model.ID) == 0x524F4906
+    assert second.read(model.ID) == 0x524F4908
     second.reset_ring()
-    assert second.read(model.ID) == 0x524F4906
+    assert second.read(model.ID) == 0x524F4908
 
 
 def test_id_and_cycles_of_the_one_buffer_derivative():
-    assert model.RoiReducer(tile_buffers=1).read(model.ID) == 0x524F4D01
-    assert model.RoiReducer(model.ECO, 1).read(model.ID) == 0x524F4D02
+    assert model.RoiReducer(tile_buffers=1).read(model.ID) == 0x524F4D03
+    assert model.RoiReducer(model.ECO, 1).read(model.ID) == 0x524F4D04
     assert model.frame_cycles(256, 256, 4, 1) == 4 * (1152 + 10240 + 512) + 300 + 32768
     assert model.frame_cycles(1024, 1024, 16, 1) == 715052
     assert model.tile_load_start(1, 1) == 1152 + 10240 + 512

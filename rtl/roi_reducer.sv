@@ -3,7 +3,7 @@ module roi_reducer #(
   parameter int LANES = 30,
   parameter int RING_NODE = 1,
   parameter int TILE_BUFFERS = 2,
-  parameter logic [31:0] ID = 32'h524F_4905
+  parameter logic [31:0] ID = 32'h524F_4907
 ) (
   input  logic        clk,
   input  logic        rst_n,

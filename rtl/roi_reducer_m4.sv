@@ -43,7 +43,7 @@ module roi_reducer_m4 (
 
   roi_reducer #(
     .TILE_BUFFERS (1),
-    .ID           (32'h524F_4D01)
+    .ID           (32'h524F_4D03)
   ) u_core (
     .*
   );
