@@ -185,5 +185,5 @@ buffer-tests-bad: buffer-tests vectors m4-vectors
 	$(call bench_caught_by,$(BUFFER_BUILD)/base_with_m4_estimate.log,base workload with the derivative's estimate,away from the model's estimate); \
 	$(BUFFER_SIM) $(M4_WITH_BASE_ID) $(RTL_INCLUDE) $(M4_RTL_FILES) $(POWER_BENCH_FILES) \
 		+test=registers +seed=12 +vectors=$(M4_VECTORS) +period_ns=$(GATE_PERIOD) > $(BUFFER_BUILD)/m4_with_base_id.log 2>&1; \
-	$(call bench_caught_by,$(BUFFER_BUILD)/m4_with_base_id.log,derivative expecting the base's ID,ring_out_data 4d01); \
+	$(call bench_caught_by,$(BUFFER_BUILD)/m4_with_base_id.log,derivative expecting the base's ID,ring_out_data 4d03); \
 	exit $$status

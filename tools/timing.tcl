@@ -31,6 +31,10 @@ puts "HOLD ENDPOINTS"
 report_checks -path_delay min -group_path_count 10 -format end
 puts "HOLD PATHS"
 report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 3
+puts "RECOVERY ENDPOINTS"
+report_checks -path_delay max -path_group asynchronous -group_path_count 5 -format end
+puts "REMOVAL ENDPOINTS"
+report_checks -path_delay min -path_group asynchronous -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 report_wns -digits 3
 report_tns -digits 3
