@@ -20,7 +20,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: ci-base ci-m4 m4-run-names signoff-m4 signoff-m4-eco m4-pin-plan m4-grid-bad m4-floorplan-bad lane-check capture-clocks capture-clocks-bad workload-sums hidden-mcons ci model-test vectors m4-vectors bench m4-bench m4-signoff-ci signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
+.PHONY: stage-constants stage-constants-bad ci-base ci-m4 m4-run-names signoff-m4 signoff-m4-eco m4-pin-plan m4-grid-bad m4-floorplan-bad lane-check capture-clocks capture-clocks-bad workload-sums hidden-mcons ci model-test vectors m4-vectors bench m4-bench m4-signoff-ci signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -145,6 +145,24 @@ lane-check:
 	$(LANE_LINT) -GTILE_BUFFERS=1 -GLANES=25 > build/checks/lanes_25.log 2>&1 || { grep %Error build/checks/lanes_25.log; exit 1; }
 	! $(LANE_LINT) -GTILE_BUFFERS=1 -GLANES=24 > build/checks/lanes_24.log 2>&1
 	grep -F "one tile buffer needs 25 to 32 lanes" build/checks/lanes_24.log
+
+# STAGE CONSTRAINTS
+# The clock tree's hook repairs shift-mode hold under the shift constraints. From the tree on,
+# every stage's constraints must be the functional mode's with the test pins free, so none may
+# hold a case analysis: one on test_mode leaves the reset pins untimed for recovery and removal.
+STAGE_SDCS = $(foreach stage,4_cts 5_1_grt 5_route 6_1_fill,$(FLOW_RESULTS)/$(stage).sdc)
+
+stage-constants:
+	for sdc in $(STAGE_SDCS); do \
+		test -s $$sdc || { echo "$$sdc is missing or empty"; exit 1; }; \
+		! grep -H set_case_analysis $$sdc || exit 1; \
+	done
+	echo "No case analysis in $(words $(STAGE_SDCS)) stage constraint files"
+
+stage-constants-bad:
+	! $(MAKE) --no-print-directory stage-constants STAGE_SDCS="tests/cases/stage_shift_constants.sdc" \
+		> build/stage_constants_bad.log 2>&1
+	grep -F "set_case_analysis 1 [get_ports {test_mode}]" build/stage_constants_bad.log
 
 # FUNCTION
 bench: vectors
@@ -299,7 +317,7 @@ signoff-base: vectors build/design_g90.json flow-final
 	$(MAKE) --no-print-directory flow-eco
 	signoff run $(SIGNOFF_G90) --record
 	signoff run $(SIGNOFF_CONFIG) --record
-	$(MAKE) --no-print-directory checks xcheck CHECK_DEF=$(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks xcheck stage-constants CHECK_DEF=$(FLOW_RESULTS)/6_final.def
 	python3 tests/fit_enables/check_fit_enables.py $(FLOW_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory pins-routed
 	$(MAKE) --no-print-directory rails-table RAIL_SIGNOFF=build/signoff/roi_reducer_g90 RAIL_RUN=$(G90_BASE_RUN) \
@@ -333,7 +351,7 @@ signoff-m4: m4-run-names m4-vectors m4-flow-final
 	-signoff run signoff/roi_reducer_m4.toml --only electrical
 	$(MAKE) --no-print-directory m4-flow-eco
 	signoff run signoff/roi_reducer_m4.toml --record
-	$(MAKE) --no-print-directory -o $(M4_RESULTS)/6_final.def checks xcheck $(M4_VARS) CHECK_DEF=$(M4_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -o $(M4_RESULTS)/6_final.def checks xcheck stage-constants $(M4_VARS) CHECK_DEF=$(M4_RESULTS)/6_final.def
 	python3 tests/fit_enables/check_fit_enables.py --prefix u_core. $(M4_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory m4-pins-routed
 	$(MAKE) --no-print-directory rails-table $(M4_VARS) RAIL_SIGNOFF=build/signoff/roi_reducer_m4 \
@@ -488,7 +506,7 @@ pictures: $(FLOW_RESULTS)/6_final.def $(SRAM_LEF) flow/pictures.tcl
 # and the derivative's layout up to its placement. The files that both lanes read are made first.
 CI_THREADS = FLOW_THREADS=4 CHECK_THREADS=4 EQUIV_THREADS=4
 CI_base = model-test signoff-ci gate-tests gate-tests-bad port-delays-bad flow-ci equiv-synth equiv-place equiv-fault xcheck \
-	checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad lane-check equiv-differs-bad
+	checks checks-bad fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-bad rails-bad lane-check equiv-differs-bad stage-constants-bad
 CI_m4 = m4-flow-ci m4-grid-bad m4-floorplan-bad m4-equiv-place buffer-tests-bad
 
 ci: vectors m4-vectors build/design_g90.json

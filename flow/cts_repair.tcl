@@ -166,11 +166,15 @@ repair_timing_helper
 # with the shift constraints before the functional ones are read back. Reading constraints keeps
 # the exceptions already read, so the functional ones between the clocks are taken back first;
 # with them in place the crossings' shift-mode hold went unrepaired (R53: -0.057 ns at ff).
+# The shift constants are taken off before the functional constraints come back, since those set
+# none in the flow. Left in place, test_mode at 1 makes every asynchronous reset pin constant
+# through the reset bypass, so no later stage would time recovery or removal.
 unset_path_exceptions -from [all_clocks]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_case_analysis [get_ports {test_mode scan_en rst_n ring_rst_n}]
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

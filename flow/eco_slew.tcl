@@ -129,13 +129,15 @@ foreach net_name $split {
 # SHIFT MODE HOLD
 # The paths between ring_clk and clk depend on both routed trees, so their shift-mode hold is
 # repaired again on sign-off's extraction. The functional exceptions between the clocks are
-# taken back first, since reading constraints keeps them.
+# taken back first, since reading constraints keeps them, and the shift constants are taken off
+# after the repair for the same reason.
 unset_path_exceptions -from [all_clocks]
 read_sdc $::env(ECO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -min -digits 3
+unset_case_analysis [get_ports {test_mode scan_en rst_n ring_rst_n}]
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,7 @@
+create_clock -name clk -period 11.111 [get_ports {clk}]
+create_clock -name ring_clk -period 50.0000 [get_ports {ring_clk}]
+set_propagated_clock [all_clocks]
+set_case_analysis 1 [get_ports {ring_rst_n}]
+set_case_analysis 1 [get_ports {rst_n}]
+set_case_analysis 1 [get_ports {scan_en}]
+set_case_analysis 1 [get_ports {test_mode}]
