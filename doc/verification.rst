@@ -85,6 +85,8 @@ description      free text, which the generator does not read
 Frame key        Meaning
 ================ ==========================================================================================
 full_field       write 1 to ``FULL_FIELD`` before the frame
+core_reset       a core reset before the frame, which the testbench asserts between this frame and the one
+                 before: the stored values take their full-field values and the counters go to 0
 scene            a new full-field frame from this scene description
 config           configuration fields changed before the frame
 registers        raw writes before the frame
@@ -167,13 +169,14 @@ knobs.hex    64      ``{stall_live[7:0], stall_ref[7:0], stall_cmp[7:0], reset_k
 abandons.hex 48      ``{frame_index[7:0], phase[7:0], at[31:0]}`` per abandoned frame
 ============ ======= ==================================================================================
 
-The beat kind is 0 for a tile-pass beat and 1 for a stitch-pass beat. Kind 2 marks a beat that the block accepts
-and discards, a stray beat before a frame's ``tuser`` or reference ``tuser`` or a reference beat left over from an
+The beat kind is 0 for a tile-pass beat and 1 for a stitch-pass beat. Kind 2 marks a beat that the block accepts and
+discards, a stray beat before a frame's ``tuser`` or reference ``tuser`` or a reference beat left over from an
 abandoned frame. Kind 3 marks the last live beat of a frame that is abandoned. The next live beat is the next
-frame's ``tuser`` beat. In ``frames.hex`` flag bit 0 marks an abandoned frame and bit 1 a completed one. Its fit,
-offset and shift are the register values after the frame's solve, and the ``dma_shift`` pulse of a completed frame
-carries ``SHIFT[21:16]`` and ``SHIFT[29:24]``. The expected beats of a frame abandoned in its stitch pass are the
-beats for the live stitch beats that were sent, and the block delivers a prefix of them.
+frame's ``tuser`` beat. In ``frames.hex`` flag bit 0 marks an abandoned frame, bit 1 a completed one and bit 2 a
+frame that follows a core reset. Its fit, offset and shift are the register values after the frame's solve, and the
+``dma_shift`` pulse of a completed frame carries ``SHIFT[21:16]`` and ``SHIFT[29:24]``. The expected beats of a
+frame abandoned in its stitch pass are the beats for the live stitch beats that were sent, and the block delivers a
+prefix of them.
 
 A live beat cannot be accepted during the rescan and solve of the last tile, so a tuser offered at once after the
 kind 3 beat cannot reach those phases. For each abandoned frame ``abandons.hex`` therefore gives the phase
@@ -203,29 +206,31 @@ The cycle figures are the estimate for always-ready streams, summed over the fra
 frame counts up to its abandon point. The last four cases are of the second revision alone, and the figures of the
 others are the same in both revisions.
 
-============= ====== ========= ========= ======== ======== ======== ==================================================
-Case          Frames Abandoned Live      Ref      Expected Cycles   Content
-============= ====== ========= ========= ======== ======== ======== ==================================================
-workload      1      0         34,816    37,376   32,768   75,692   256 x 256, four tiles, reset configuration
-steady        4      0         14,336    16,896   12,288   61,104   steady scene 10% brighter, shift (3, -2), one tile
-fit_cases     5      0         80,896    102,016  64,000   411,740  odd and even dx, a 9-row motion, two saturated
-                                                                    tiles among four, sixteen tiles with balanced
-                                                                    tiles, a ramp scene, five tiles with two vectors
-                                                                    of lane 11 and a periodic tile
-fit_extreme   6      0         15,360    19,200   12,288   85,512   o near -70,000, clamped g_rel, saturated o_rel,
-                                                                    uniform and nearly uniform live tile
-stalls        2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
-resets        3      0         7,680     9,600    6,144    42,756   fits equal to the full-field values
-early_sof     7      5         8,370     13,169   5,097    71,774   abandons in every phase between complete frames
-stream_errors 2      0         5,127     6,404    4,096    28,504   12 misplaced ``tlast`` and reference ``tuser``
-ring          2      0         3,072     4,352    2,048    26,456   register limits, error counter at 255
-eco_pair      4      0         10,240    12,800   8,192    57,008   one pixel of a beat at 0 or 65,535, in either
-                                                                    position, at even and odd dx
-eco_reference 3      0         7,680     9,600    6,144    42,756   0 and 65,535 in the reference alone
-eco_empty     7      0         17,920    22,400   14,336   99,764   fits of no pair, one pair and two pairs between
-                                                                    ordinary fits
-eco_mixed     2      0         20,480    25,600   16,384   102,232  four tiles with pixels at 0 and 65,535 at random
-============= ====== ========= ========= ======== ======== ======== ==================================================
+================ ====== ========= ========= ======== ======== ======== ==================================================
+Case             Frames Abandoned Live      Ref      Expected Cycles   Content
+================ ====== ========= ========= ======== ======== ======== ==================================================
+workload         1      0         34,816    37,376   32,768   75,692   256 x 256, four tiles, reset configuration
+steady           4      0         14,336    16,896   12,288   61,104   steady scene 10% brighter, shift (3, -2), one tile
+fit_cases        5      0         80,896    102,016  64,000   411,740  odd and even dx, a 9-row motion, two saturated
+                                                                       tiles among four, sixteen tiles with balanced
+                                                                       tiles, a ramp scene, five tiles with two vectors
+                                                                       of lane 11 and a periodic tile
+fit_extreme      6      0         15,360    19,200   12,288   85,512   o near -70,000, clamped g_rel, saturated o_rel,
+                                                                       uniform and nearly uniform live tile
+stalls           2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
+resets           3      0         7,680     9,600    6,144    42,756   fits equal to the full-field values
+reset_next_frame 3      0         4,608     6,528    3,072    39,684   64 x 32 with one tile, core resets before
+                                                                       frames 1 and 2
+early_sof        7      5         8,370     13,169   5,097    71,774   abandons in every phase between complete frames
+stream_errors    2      0         5,127     6,404    4,096    28,504   12 misplaced ``tlast`` and reference ``tuser``
+ring             2      0         3,072     4,352    2,048    26,456   register limits, error counter at 255
+eco_pair         4      0         10,240    12,800   8,192    57,008   one pixel of a beat at 0 or 65,535, in either
+                                                                       position, at even and odd dx
+eco_reference    3      0         7,680     9,600    6,144    42,756   0 and 65,535 in the reference alone
+eco_empty        7      0         17,920    22,400   14,336   99,764   fits of no pair, one pair and two pairs between
+                                                                       ordinary fits
+eco_mixed        2      0         20,480    25,600   16,384   102,232  four tiles with pixels at 0 and 65,535 at random
+================ ====== ========= ========= ======== ======== ======== ==================================================
 
 Notes on the cases:
 
@@ -255,6 +260,9 @@ Notes on the cases:
   uniform one with g = 511, and frame 5 one with g = 1,148, which is not degenerate.
 * In ``resets`` every fit gives exactly g = 16,384, o = 0 and median (0, 0). Each frame's outputs depend on its own
   streams only, whichever reset or full-field mark came before.
+* In ``reset_next_frame`` frames 1 and 2 follow a core reset and start from the full-field values. They move alike,
+  by (-3, 0), so frame 2 shows shift (-3, 0) and g_rel 19,660 only when the reset cleared the values that frame 1
+  stored. Without the reset the model gives frame 2 shift (0, 0) and g_rel 21,846.
 * In ``early_sof`` frame 1's ``tuser`` follows frame 0's last stitch beat at once and waits for frame 0 to complete.
   Frames 1 to 5 are abandoned in the load, search, rescan, solve and stitch phases with a different motion. Frame 6
   repeats frame 0's motion and must show shift 0, because the abandoned frames stored nothing.
@@ -289,7 +297,8 @@ Model tests
 ``model/test_roi_model.py`` checks the model's arithmetic against values worked by hand: the floor division of o,
 o_rel, blend and the seam ramp for negative operands, the saturation of g, g_rel, o_rel, eq and pred, the extreme
 fit with o = -70,000 and its ``OFFSET`` encoding, the degenerate fits, the search tie and ambiguity rules, the median,
-the register limits, the ``TOGGLE`` rule, stream error counting and an abandoned frame. They run with
+the register limits, the ``TOGGLE`` rule, stream error counting, an abandoned frame and a core reset between two
+frames, after which the second frame gives the outputs that it gives alone. They run with
 ``python3 -m pytest model``, which needs the ``pytest`` package. We saw the tests fail once on a wrong expected
 offset and once on a model that truncated toward zero.
 

@@ -372,6 +372,11 @@ def build_case(name, case, revision=model.BASE, tile_buffers=2):
         for _, address, value in new:
             registers.write(address, value)
         writes += new
+        # Core reset before the frame
+        if frame.get("core_reset"):
+            if index == 0:
+                raise CaseError(f"{name}: the bench starts every case after a core reset, so frame 0 takes none")
+            registers.reset_core()
         config = registers.start_frame()
         rng = np.random.default_rng([case.get("seed", 1), index])
         if index > 0 and case["frames"][index - 1].get("abandon") and frame.get("stray_live"):
@@ -478,6 +483,7 @@ def build_case(name, case, revision=model.BASE, tile_buffers=2):
         writes,
         [tuple(beat[1:]) for beat in live],
         [tuple(beat[1:]) for beat in ref],
+        [index for index, frame in enumerate(case["frames"]) if frame.get("core_reset")],
     )
     if len(run.frames) != len(case["frames"]):
         raise CaseError(f"{name}: the streams hold {len(run.frames)} frames")

@@ -458,10 +458,11 @@ class FrameRecord:
     solve: Solve = None
     outputs: list = field(default_factory=list)
     live_used: int = 0
+    after_core_reset: bool = False
 
     @property
     def flags(self):
-        return 1 if self.abandoned else 2
+        return (1 if self.abandoned else 2) | (4 if self.after_core_reset else 0)
 
 
 @dataclass
@@ -584,8 +585,10 @@ class RoiReducer:
 
     # Frames are taken from the streams by count, as the block takes them, and a live tuser
     # inside a frame abandons it. Reference beats of an abandoned frame are not checked,
-    # because which of them the block takes before the abandon depends on timing.
-    def run(self, writes, live, ref):
+    # because which of them the block takes before the abandon depends on timing. The core is
+    # reset before each frame whose index core_resets holds, as the bench resets it between
+    # that frame and the one before.
+    def run(self, writes, live, ref, core_resets=()):
         pending = sorted(writes, key=lambda write: write[0])
         frames = []
         live_index = 0
@@ -599,6 +602,9 @@ class RoiReducer:
             while pending and pending[0][0] <= frame_index:
                 _, address, value = pending.pop(0)
                 self.write(address, value)
+            after_core_reset = frame_index in core_resets
+            if after_core_reset:
+                self.reset_core()
             config = self.start_frame()
 
             end = live_index + 1
@@ -626,7 +632,7 @@ class RoiReducer:
                 errors += ref_errors(config, frame_ref)
             self.count_errors(errors)
 
-            record = FrameRecord(frame_index, config, abandoned, live_used=len(frame_live))
+            record = FrameRecord(frame_index, config, abandoned, live_used=len(frame_live), after_core_reset=after_core_reset)
             live_data = [beat[2] for beat in frame_live]
             ref_data = [beat[2] for beat in frame_ref]
             if len(live_data) > config.tile_pass_live_beats:

@@ -288,6 +288,22 @@ def test_abandoned_frame_stores_nothing(scene):
     assert result.frames_register == (1 << 16) | 2
 
 
+def test_core_reset_between_frames_restores_stored_values(scene):
+    writes, tile, window, image, full_field = scene
+    config = small_config(x0=16, x1=48)
+    live, ref = frame_streams(config, tile, window, image, full_field)
+    moved_live, moved_ref = frame_streams(config, image[0:32, 18:50], window, image, full_field)
+    kept = model.RoiReducer().run(writes, moved_live + live, moved_ref + ref)
+    reset = model.RoiReducer().run(writes, moved_live + live, moved_ref + ref, core_resets=[1])
+    alone = model.RoiReducer().run(writes, live, ref)
+    assert kept.frames[1].solve.shift == (-2, 0)
+    assert reset.frames[1].solve.shift == alone.frames[0].solve.shift == (0, 0)
+    assert reset.frames[1].solve.g_rel == alone.frames[0].solve.g_rel != kept.frames[1].solve.g_rel
+    assert reset.frames[1].outputs == alone.frames[0].outputs
+    assert [record.flags for record in reset.frames] == [2, 6]
+    assert (kept.frames_register, reset.frames_register) == (2, 1)
+
+
 # TILES OUTSIDE THE REGION OF INTEREST
 # A tile in the low-dose periphery fits the dose ratio into g, and the periphery comes out dark.
 # This is why the interface specification keeps every live tile inside the region.
