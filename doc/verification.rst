@@ -335,7 +335,9 @@ own clock edge. ``pt_in`` and ``scan_in`` take new random values in every cycle,
 Each frame of a case is offered as a *play*. The live driver offers the frame's beats from ``live.hex`` in order and
 keeps ``tvalid`` and the beat until they are taken. It holds a frame's ``tuser`` beat until the frame's register
 writes are done. The reference driver starts a frame's beats from ``ref.hex`` only after that frame's live ``tuser``
-beat has been accepted. It sends the stitch pass's reference beats only after the frame's ``dma_shift`` pulse, and
+beat has been accepted, except in the case ``reset_next_frame``. There it goes on to the next frame's beats as soon
+as it has sent the last beat of the frame before, and after a core reset it goes on from the beat left waiting at the
+input. It sends the stitch pass's reference beats only after the frame's ``dma_shift`` pulse, and
 drops those not yet offered when the frame is abandoned before its pulse. A frame is offered again as a new play
 when a core reset drops it. The bench also makes plays of its own, a frame made of a lone ``tuser`` beat and a tile
 of beats with ``tlast`` set on every beat.
@@ -374,6 +376,10 @@ frame start                            with no output pending, a waiting ``tuser
                                        16 ring_clk cycles, plus one tile's search (10,302 cycles) after an early start
 abandon                                no reference beat of an abandoned frame is accepted from four cycles after the
                                        next ``tuser`` is offered until that frame starts
+reference beats ahead                  a reference beat offered before its frame's live ``tuser`` beat is accepted only
+                                       from the offer of that ``tuser`` beat on
+pulse after a core reset               the next frame's pulse comes within 13,000 cycles of its last tile-pass beat on
+                                       either stream, or the run ends there
 ``FIT``, ``OFFSET``, ``SHIFT``         read through the ring 16 ring_clk cycles after each pulse and each completion,
                                        against ``frames.hex``
 ``FRAMES``, ``ERRORS``                 read at the end of each case, against ``frames.hex``. Where resets or bench frames
@@ -423,7 +429,13 @@ reset_alone    resets        a core reset in frame 1's search at ``reset_cycle``
                              stitch pass, a ring reset in frame 2's tile load and a core reset in its
                              stitch pass. Each dropped frame is offered again in the first cycle after
                              the reset ends, and an ``ID`` read starts in the first ring_clk cycle after
-                             each reset ends
+                             each reset ends. The case ``reset_next_frame`` follows in the same run,
+                             since the bench takes twelve runs at most: the reference driver offers the
+                             next frame's beats early, while the frame's last three live stitch beats
+                             come 100 cycles late. A core reset falls 0 to 8 cycles after frame 0's last
+                             live beat, in its output drain, and 100 to 3,000 cycles after frame 1
+                             completed. Each next frame's ``tuser`` comes 50 cycles after the reset
+                             ends. ``+test=reset_next_frame`` plays the case alone
 reset_both     resets        both resets at their minimum length (16 clk and 4 ring_clk cycles) from a     DR-3, DR-4
                              random power-up state, and twice more in mid-traffic. A stray live beat is
                              offered in the first cycle after the core reset ends, since the
