@@ -93,6 +93,7 @@ R84   release 1.5, derivative            +1.401       0          +0.144     0 ed
 R85   release 1.5, derivative ECO        +1.401       0          +0.144     n/a        0      45,397     479,875
 R86   trial, derivative, diode round     n/a          n/a        n/a        n/a        n/a    n/a        n/a
 R87   trial, derivative, diode round     n/a          n/a        n/a        n/a        n/a    n/a        n/a
+R88   clock tree (4_1), shift constants +0.858       0          +0.489     not run    n/a    not read   not read
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -158,4 +159,6 @@ DRC column is the router's count after the stage (runs/r67_eco_trials.rst). R74 
 clean checkout of commit 55c7504, with R79 judged again on commit 6938084 (runs/r74_release.rst). R80 to R85 repeat
 them on a clean checkout of commit d440acd, all six from one commit, with the same layouts and figures
 (runs/r80_release.rst). R86 and R87 are trial layouts of the derivative with part of the fitter island's diodes at
-the hub, run through the spare-diode round only (runs/r80_release.rst).
+the hub, run through the spare-diode round only (runs/r80_release.rst). R88 is the base taken to the clock tree
+before and after the tree's hook took off the shift constants, timed with each run's own tree constraints
+(runs/r88_stage_constants.rst).
