@@ -103,7 +103,10 @@ is counted, and the next frame may start.
 
 Both input skid buffers have a hold input that keeps their registered ``tready`` low. A beat counts as accepted once
 it enters the buffer, so the loader holds the live buffer against a ``tuser`` beat before its snapshot, a stitch beat
-before the shift pulse and any beat after the frame's last one. The reference buffer is held outside a frame.
+before the shift pulse and any beat after the frame's last one. The reference buffer is held outside a frame, and
+from the acceptance of the frame's last stitch-pass reference beat until the next frame starts, so that a core reset
+between frames never clears a beat of the next one. The loader finds that beat from the stitch pairs still to take
+and the beats already in the buffer.
 
 Early start of frame
 ~~~~~~~~~~~~~~~~~~~~
