@@ -777,15 +777,27 @@ puts "ECO rewired: [join $rewired {, }]"
 # SPARE GATES
 # Every kind that the change needs is counted against the free spares first, so that one run names
 # all the kinds that the set lacks. Spares are given from each register outward, so that the gate
-# at a register's input gets the spare nearest to it.
+# at a register's input gets the spare nearest to it. An inverter takes any spare inverter, the
+# islands' inv_1 first and then the general groups' inv_2, because the number of inverters in the
+# cones follows synthesis of the whole design and has passed the islands' four (R90).
+proc spare_masters {master_name} {
+    if {[is_inverter $master_name]} {
+        return {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2}
+    }
+    return [list $master_name]
+}
+
 set needed [dict create]
 foreach source $pending_gates {
-    dict incr needed $gate_master($source)
+    dict incr needed [spare_masters $gate_master($source)]
 }
 set short {}
-dict for {master_name count} $needed {
+dict for {masters count} $needed {
     set free 0
-    if {[dict exists $spare_pool $master_name]} {
+    foreach master_name $masters {
+        if {![dict exists $spare_pool $master_name]} {
+            continue
+        }
         foreach entry [dict get $spare_pool $master_name] {
             if {![dict exists $taken [[lindex $entry 0] getName]]} {
                 incr free
@@ -793,7 +805,7 @@ dict for {master_name count} $needed {
         }
     }
     if {$free < $count} {
-        lappend short "$master_name ($count needed, $free free)"
+        lappend short "[join $masters { or }] ($count needed, $free free)"
     }
 }
 if {[llength $short] > 0} {
@@ -801,7 +813,7 @@ if {[llength $short] > 0} {
 }
 foreach source [lreverse $pending_gates] {
     lassign [inst_center [dict get $base_register $gate_cone($source)]] x y
-    set spare [take_spare $gate_master($source) $x $y 1 "the gate $source"]
+    set spare [take_spare [spare_masters $gate_master($source)] $x $y 1 "the gate $source"]
     lassign [inst_center $spare] x y
     foreach {pin net} $gate_inputs($source) {
         connect_pin [$spare findITerm $pin] [nearest_copy $net $x $y]
@@ -1029,7 +1041,12 @@ proc loads_center {loads} {
 # Returns what stands in the way, or nothing once the buffer is in. On a long net a buffer at the
 # driver only moves the long wire to its own output, so the spare nearest a point 40% of the way
 # from the driver to the loads' centre is taken first, where it stands nearer the loads than the
-# driver does, and the spare nearest the driver otherwise.
+# driver does, and the spare nearest the driver otherwise. Where the driver is itself a buffer, a
+# spare within 20 um of it, as in its own group, adds nothing, so then the spare nearest the loads'
+# centre is tried first. On a base net that the change lengthened, only the loads nearer the buffer than the
+# driver move to it, since moving the base's own loads too only drew the long wire back from the
+# buffer (R90). A spare's net, which the change made, moves whole, because its weak gate is the
+# cause.
 proc mend_limit {net} {
     set source [pin_center [driver_iterm $net]]
     set loads {}
@@ -1042,11 +1059,16 @@ proc mend_limit {net} {
     }
     lassign $source source_x source_y
     lassign [loads_center $loads] center_x center_y
+    set source_gap [distance $source [list $center_x $center_y]]
     set target_x [expr {$source_x + 0.4 * ($center_x - $source_x)}]
     set target_y [expr {$source_y + 0.4 * ($center_y - $source_y)}]
     set spare [find_spare $::buffers $target_x $target_y 0]
-    if {$spare eq "" || [distance [inst_center $spare] [list $center_x $center_y]]
-            >= [distance $source [list $center_x $center_y]]} {
+    set driver_master [[[[driver_iterm $net] getInst] getMaster] getName]
+    if {$spare ne "" && [is_buffer $driver_master]
+            && [distance [inst_center $spare] $source] < 20 * [$::block getDbUnitsPerMicron]} {
+        set spare [find_spare $::buffers $center_x $center_y 0]
+    }
+    if {$spare eq "" || [distance [inst_center $spare] [list $center_x $center_y]] >= $source_gap} {
         set spare [find_spare $::buffers {*}$source 0]
     }
     if {$spare eq ""} {
@@ -1057,8 +1079,20 @@ proc mend_limit {net} {
         return [format "the nearest free spare buffer to its driver stands %.1f um away, beyond all its loads" \
             [expr {$reach / double([$::block getDbUnitsPerMicron])}]]
     }
+    set moved {}
+    if {![string match spare_* [[[driver_iterm $net] getInst] getName]]} {
+        foreach iterm $loads {
+            set pin [pin_center $iterm]
+            if {[distance $pin [inst_center $spare]] < [distance $pin $source]} {
+                lappend moved $iterm
+            }
+        }
+    }
+    if {[llength $moved] == 0} {
+        set moved $loads
+    }
     set buffer [take_spare [[$spare getMaster] getName] {*}[inst_center $spare] 0 "the limits of [$net getName]"]
-    buffer_loads $net $loads $buffer "limits"
+    buffer_loads $net $moved $buffer "limits"
     return ""
 }
 
