@@ -308,8 +308,10 @@ the reference alone leaves the pair out, and that 1 and 65,534 count. A saturate
 fit, and the degenerate rules apply to the smaller sums. A mixed tile fits its ordinary pairs, and the two revisions
 give the same frame where no pixel at 0 or 65,535 enters the fit and different fits where one does. The last test
 builds ``eco_pair`` and checks that every frame's ``FIT`` differs from the one a shared enable for the two pixels of
-a beat would give, and another that the ``ID`` register reads 0x524F4901 in the base and 0x524F4902 in the second
-revision. All 46 tests pass with ``python3 -m pytest -q -p no:cacheprovider model`` (CI on commit 437ddb9). On a copy of the model
+a beat would give, and another that the ``ID`` register reads 0x524F4907 in the base and 0x524F4908 in the second
+revision. One more resets the ring of the one-buffer derivative in both revisions and must read its own ``ID`` back.
+It failed on a model whose ring reset rebuilt the registers without the tile-buffer count, which read the base's
+0x524F4907. All 49 tests pass with ``python3 -m pytest -q -p no:cacheprovider model``. On a copy of the model
 that judged the live pixel alone two of the second revision's tests failed, and on one that judged the two pixels of
 a beat together six failed.
 

@@ -503,7 +503,7 @@ class RoiReducer:
         self.dma_shift = (0, 0)
 
     def reset_ring(self):
-        self.registers = Registers(self.revision)
+        self.registers = Registers(self.revision, self.tile_buffers)
 
     def write(self, address, value):
         self.registers.write(address, value)

@@ -354,6 +354,15 @@ def test_id_and_cycles_of_the_one_buffer_derivative():
         model.RoiReducer(tile_buffers=3)
 
 
+def test_ring_reset_keeps_the_derivative_id():
+    for revision, value in ((model.BASE, 0x524F4D03), (model.ECO, 0x524F4D04)):
+        derivative = model.RoiReducer(revision, 1)
+        derivative.write(model.TILE_COUNT, 9)
+        derivative.reset_ring()
+        assert derivative.read(model.ID) == value
+        assert derivative.read(model.TILE_COUNT) == 4
+
+
 def test_unknown_revision_is_refused():
     with pytest.raises(ValueError):
         model.pair_sums([1], [1], "second")
