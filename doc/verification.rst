@@ -219,8 +219,8 @@ fit_extreme      6      0         15,360    19,200   12,288   85,512   o near -7
                                                                        uniform and nearly uniform live tile
 stalls           2      0         10,240    12,800   8,192    53,080   three tiles, then one tile after a register change
 resets           3      0         7,680     9,600    6,144    42,756   fits equal to the full-field values
-reset_next_frame 3      0         4,608     6,528    3,072    39,684   64 x 32 with one tile, core resets before
-                                                                       frames 1 and 2
+reset_next_frame 4      0         6,144     8,704    4,096    52,912   64 x 32 with one tile, core resets before
+                                                                       frames 1, 2 and 3
 early_sof        7      5         8,370     13,169   5,097    71,774   abandons in every phase between complete frames
 stream_errors    2      0         5,127     6,404    4,096    28,504   12 misplaced ``tlast`` and reference ``tuser``
 ring             2      0         3,072     4,352    2,048    26,456   register limits, error counter at 255
@@ -260,9 +260,10 @@ Notes on the cases:
   uniform one with g = 511, and frame 5 one with g = 1,148, which is not degenerate.
 * In ``resets`` every fit gives exactly g = 16,384, o = 0 and median (0, 0). Each frame's outputs depend on its own
   streams only, whichever reset or full-field mark came before.
-* In ``reset_next_frame`` frames 1 and 2 follow a core reset and start from the full-field values. They move alike,
-  by (-3, 0), so frame 2 shows shift (-3, 0) and g_rel 19,660 only when the reset cleared the values that frame 1
-  stored. Without the reset the model gives frame 2 shift (0, 0) and g_rel 21,846.
+* In ``reset_next_frame`` frames 1 to 3 follow a core reset and start from the full-field values. They move alike,
+  by (-3, 0), so frames 2 and 3 show shift (-3, 0) and g_rel 19,660 and 13,108 only when the reset before each
+  cleared the values that the frame before stored. Without the reset before frame 2 the model gives it shift (0, 0)
+  and g_rel 21,846, and without the one before frame 3 shift (0, 0) and g_rel 10,923.
 * In ``early_sof`` frame 1's ``tuser`` follows frame 0's last stitch beat at once and waits for frame 0 to complete.
   Frames 1 to 5 are abandoned in the load, search, rescan, solve and stitch phases with a different motion. Frame 6
   repeats frame 0's motion and must show shift 0, because the abandoned frames stored nothing.
@@ -381,7 +382,8 @@ abandon                                no reference beat of an abandoned frame i
 reference beats ahead                  a reference beat offered before its frame's live ``tuser`` beat is accepted only
                                        from the offer of that ``tuser`` beat on
 pulse after a core reset               the next frame's pulse comes within 13,000 cycles of its last tile-pass beat on
-                                       either stream, or the run ends there
+                                       either stream. Otherwise the bench resets the core once more and offers the
+                                       frame again, so that the run goes on to its later resets
 ``FIT``, ``OFFSET``, ``SHIFT``         read through the ring 16 ring_clk cycles after each pulse and each completion,
                                        against ``frames.hex``
 ``FRAMES``, ``ERRORS``                 read at the end of each case, against ``frames.hex``. Where resets or bench frames
@@ -434,10 +436,11 @@ reset_alone    resets        a core reset in frame 1's search at ``reset_cycle``
                              each reset ends. The case ``reset_next_frame`` follows in the same run,
                              since the bench takes twelve runs at most: the reference driver offers the
                              next frame's beats early, while the frame's last three live stitch beats
-                             come 100 cycles late. A core reset falls 0 to 8 cycles after frame 0's last
-                             live beat, in its output drain, and 100 to 3,000 cycles after frame 1
-                             completed. Each next frame's ``tuser`` comes 50 cycles after the reset
-                             ends. ``+test=reset_next_frame`` plays the case alone
+                             come 100 cycles late. Core resets fall d cycles after frame 0's last live
+                             beat and 8 - d cycles after frame 1's, in their output drains, with d
+                             drawn from 0 to 8, and 100 to 3,000 cycles after frame 2 completed. Each
+                             next frame's ``tuser`` comes 50 cycles after the reset ends.
+                             ``+test=reset_next_frame`` plays the case alone
 reset_both     resets        both resets at their minimum length (16 clk and 4 ring_clk cycles) from a     DR-3, DR-4
                              random power-up state, and twice more in mid-traffic. A stray live beat is
                              offered in the first cycle after the core reset ends, since the
