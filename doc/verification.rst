@@ -481,8 +481,27 @@ registers      ring          reads of every address after reset and after the se
                              packets, and a ring reset
 ============== ============= =========================================================================== ============
 
-In the sign-off bench check the runs took 25 seconds of simulation together. The snapshot sweep was the longest at
-10 seconds and ``tiles`` the next at 6 seconds.
+In the sign-off bench check the runs took 37 to 46 seconds of simulation together, as the machine's load varied
+between runs of the same bench, and sign-off notes a total over 40 seconds. The snapshot sweep was the longest at
+14 seconds and ``tiles`` the next at 9 to 12 seconds.
+
+The drain offsets of ``reset_next_frame`` come from runs on release 1.5's RTL, whose reference port stays open after
+the frame's last reference beat. In 30 runs of ``+test=reset_next_frame`` with one drain reset and 24 with two
+(seeds 1 to 30 and 1 to 24), each offset from 0 to 8 was drawn. Every reset 1 to 8 cycles after the last live beat
+failed, since the block had taken the next frame's reference ``tuser`` beat by then, and the beat after it from
+2 cycles on. A reset at 0 cycles came before any such beat and passed. With a single drain reset, ``reset_alone``
+drew 0 at seed 3, and only its idle reset caught the fault. Two offsets that add up to 8 always hold one of 4 or
+more, three cycles past that boundary, and over the seeds each still takes every value from 0 to 8. At seed 3 they
+are 0 and 8, and on release 1.5's RTL ``make bench`` and ``make m4-bench`` fail ``reset_alone`` at the second
+drain reset and at the idle reset::
+
+    frame 2: its reference beat 0 was accepted before its live tuser beat was offered
+    frame 2: no dma_shift pulse within 13000 cycles of its last tile-pass beat
+    frame 3: its reference beat 0 was accepted before its live tuser beat was offered
+    frame 3: no dma_shift pulse within 13000 cycles of its last tile-pass beat
+
+On the RTL with the mend the four sign-off bench checks of both designs and both revisions pass. The fourth frame
+adds 12,940 cycles to ``reset_alone``, which ends at cycle 122,682.
 
 The rescan and solve of a frame cannot be seen at the ports, so the ``early`` run places those early starts from
 the pulse delay measured on the case's first complete frame. The rescan start is 556 cycles before that frame's
