@@ -93,7 +93,15 @@ R84   release 1.5, derivative            +1.401       0          +0.144     0 ed
 R85   release 1.5, derivative ECO        +1.401       0          +0.144     n/a        0      45,397     479,875
 R86   trial, derivative, diode round     n/a          n/a        n/a        n/a        n/a    n/a        n/a
 R87   trial, derivative, diode round     n/a          n/a        n/a        n/a        n/a    n/a        n/a
-R88   clock tree (4_1), shift constants +0.858       0          +0.489     not run    n/a    not read   not read
+R88   clock tree (4_1), shift constants  +0.858       0          +0.489     not run    n/a    not read   not read
+R89   trial 1.6, base, 90 MHz            +0.086       0          +0.142     18 edges   0      not read   527,008
+R90   trial, metal-only stage, both      n/a          n/a        n/a        n/a        0      n/a        n/a
+R91   release 1.6, base, 90 MHz          +0.086       0          +0.142     18 edges   0      53,075     527,008
+R92   release 1.6, base, 75 MHz          +2.308       0          +0.142     18 edges   0      53,075     527,008
+R93   release 1.6, ECO, 90 MHz           +0.084       0          +0.142     n/a        0      53,075     527,008
+R94   release 1.6, ECO, 75 MHz           +2.306       0          +0.142     n/a        0      53,075     527,008
+R95   release 1.6, derivative            +1.420       0          +0.143     0 edges    0      45,408     480,186
+R96   release 1.6, derivative ECO        +1.420       0          +0.143     n/a        0      45,408     480,186
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -161,4 +169,8 @@ them on a clean checkout of commit d440acd, all six from one commit, with the sa
 (runs/r80_release.rst). R86 and R87 are trial layouts of the derivative with part of the fitter island's diodes at
 the hub, run through the spare-diode round only (runs/r80_release.rst). R88 is the base taken to the clock tree
 before and after the tree's hook took off the shift constants, timed with each run's own tree constraints
-(runs/r88_stage_constants.rst).
+(runs/r88_stage_constants.rst). R89 is a trial of ``make signoff`` for release 1.6 that stopped in the base's
+metal-only stage, and R90 the stage's runs on R89's databases with its new choice of spares
+(runs/r89_trial_release.rst). R91 to R96 are release 1.6 from ``make signoff`` on a clean checkout of commit
+163962c (runs/r91_release.rst). The base's overflow counts the gcell edges that global routing's last incremental
+round left with more wires than free tracks (GRT-1288); detailed routing ended without a violation.

@@ -1,5 +1,5 @@
 R88: shift constants left in the flow after the clock tree
-=========================================================
+==========================================================
 
 The clock tree's hook repairs shift-mode hold once more after the functional repairs. It took back the path
 exceptions, read the shift constraints, repaired hold and read the functional constraints back. The shift
