@@ -805,3 +805,33 @@ islands' spares, and ``make eco-metal-mend`` plants a load limit of 16 fF on the
 release 1.5's base the wire to the nearest free spare buffer alone took the net over 9 fF. The planted hold miss is
 unchanged and takes four buffers on the base and six on the derivative. ``make eco-metal-diodes`` and ``make
 eco-metal-mend-setup`` fail on the new layouts and stand in ``signoff/pending``.
+
+Release 1.6
+~~~~~~~~~~~
+
+The reference port's hold after the frame's last stitch-pass reference beat changed the RTL text, so the draws of
+control logic moved. The draws over all modules are release 1.5's on both designs, with the same survivors. The
+table gives the sign-off runs of ``make signoff`` on commit 163962c (runs/r91_release.rst).
+
+================== ====================== ===================== =========================================
+Design             All modules            Control logic         Survivors
+================== ====================== ===================== =========================================
+``roi_reducer``    25 of 30, 2 equivalent 18 of 20              6, 7, 16, 26, 31 (signoff/pending), 90, 107
+``roi_reducer_m4`` 26 of 30               18 of 20              1, 9, 23, 29, 90, 105
+================== ====================== ===================== =========================================
+
+The control draws' survivors change no output, by reading the RTL:
+
+* base 90, ``buffer_state[b] == FREE`` stuck at 1 where a buffer becomes full: ``tile_loaded`` of a buffer comes only
+  after the loader wrote a tile into it, which it does only while the buffer is free.
+* base 107, ``median_ready`` without reset: the sequencer clears it in ``START``, before the first ``fit_ready`` of
+  any frame can read it.
+* derivative 90, a window macro's clock gate open outside reset instead of in it: the macro's clock runs in idle
+  cycles too, and no access changes.
+* derivative 105, ``state == STITCH`` stuck at 1 in the abandon condition: ``abandon`` is read only in the
+  ``TILES``, ``SOLVE`` and ``STITCH`` states and by the search and rescan starts, which ``TILES`` gates, so the state
+  terms are redundant.
+
+The base's control draw takes one mutant of the reference port's new logic, ``stitch_two_left`` stuck at 0 (number
+106). It survived the bench of the trial run R89, which did not yet hold the case ``reset_next_frame``, and
+``reset_alone`` catches it in R91 and R92.
