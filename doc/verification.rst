@@ -835,3 +835,10 @@ The control draws' survivors change no output, by reading the RTL:
 The base's control draw takes one mutant of the reference port's new logic, ``stitch_two_left`` stuck at 0 (number
 106). It survived the bench of the trial run R89, which did not yet hold the case ``reset_next_frame``, and
 ``reset_alone`` catches it in R91 and R92.
+
+Limits of the case ``reset_next_frame``: it runs with every stream ready apart from its own delays, with one frame
+size and one tile, so the drain offsets at which release 1.5's RTL failed were measured on that stimulus only, and
+no reset falls before the late live beats or after an early start. By reading the RTL, not by a run: after an early
+start the live input buffer may hold the abandoning ``tuser`` beat for up to one search, and a core reset then drops
+it. The specification counts that frame as in progress from the acceptance of that beat, so the reset drops it as
+the frame in progress.
