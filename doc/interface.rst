@@ -353,12 +353,13 @@ Reset      Minimum length          Effect
 ========== ======================= ==================================================================================
 rst_n      16 ``clk`` cycles       Clears the core: the frame in progress is dropped without counting, the stored
                                    values take their full-field values, the core's counters and ``dma_shift`` go to
-                                   0, both ``tready`` outputs and ``cmp_tvalid`` go low. Registers and the ring
-                                   keep working. No beat of a later frame is lost. The DMA may go on with the
-                                   dropped frame's beats or skip to the next frame. What it still sends of the
-                                   dropped frame is discarded, except that frame's reference ``tuser`` if the block
-                                   had not accepted it, which the DMA therefore never sends after the reset, since
-                                   the next frame would take it as its own.
+                                   0, both ``tready`` outputs and ``cmp_tvalid`` go low. Registers and the ring keep
+                                   working. No beat of a later frame is lost. The DMA may go on with the dropped
+                                   frame's beats or skip to the next frame. What it still sends of the dropped frame
+                                   is discarded, except that frame's reference ``tuser`` if the block had not
+                                   accepted it, which the next frame takes as its own. If that beat was on offer at
+                                   the reset, it cannot be withdrawn, so the DMA sends the dropped frame again from
+                                   its live ``tuser``. Otherwise it never sends that beat after the reset.
 ring_rst_n 4 ``ring_clk`` cycles   Clears the ring node and the registers to their reset values, and drops the words
                                    inside the node. ``ring_out_valid`` is low. The core keeps processing, and a
                                    frame that needs a snapshot waits for the ring to leave reset.

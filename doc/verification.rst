@@ -842,3 +842,10 @@ no reset falls before the late live beats or after an early start. By reading th
 start the live input buffer may hold the abandoning ``tuser`` beat for up to one search, and a core reset then drops
 it. The specification counts that frame as in progress from the acceptance of that beat, so the reset drops it as
 the frame in progress.
+
+The drivers and a core reset: when ``rst_n`` rises, both drivers take back the beat they have on offer and offer
+the dropped frame again from its first beat, apart from the reference driver in ``reset_next_frame``. A DMA on
+AXI4-Stream cannot take a beat back (interface specification, Resets). Where the beat taken back is the dropped
+frame's reference ``tuser``, the block sees that same beat again after the reset, so the outcome is the one the
+specification gives. No run offers a later frame behind a dropped frame's reference ``tuser`` that was on offer at
+the reset, the stimulus that puts the later frame's window one beat out of line.
