@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 # The derivative's targets set the top, its flow configuration and the instance prefix of the base's paths.
 FLOW_TOP ?= roi_reducer
 FLOW_CONFIG ?= flow/config.mk
