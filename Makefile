@@ -20,7 +20,7 @@ include tools/sim.mk
 include tools/checks.mk
 -include tools/eco_bench.mk tools/eco_flow.mk tools/handoff.mk eco/eco.mk
 
-.PHONY: stage-constants stage-constants-bad ci-base ci-m4 m4-run-names signoff-m4 signoff-m4-eco m4-pin-plan m4-grid-bad m4-floorplan-bad lane-check capture-clocks capture-clocks-bad workload-sums hidden-mcons ci model-test vectors m4-vectors bench m4-bench m4-signoff-ci signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
+.PHONY: stage-constants stage-constants-bad ci-base ci-m4 signoff-m4 signoff-m4-eco m4-pin-plan m4-grid-bad m4-floorplan-bad lane-check capture-clocks capture-clocks-bad workload-sums hidden-mcons ci model-test vectors m4-vectors bench m4-bench m4-signoff-ci signoff-ci signoff signoff-base signoff-eco handoff-all signoff-tables pictures fit-enables fit-enables-bad wire-budget wire-budget-bad pins pins-routed pins-bad pin-plan rails rails-power rails-table rails-bad mask-layers clean
 
 # MODEL AND VECTORS
 model-test:
@@ -310,7 +310,19 @@ rails-bad:
 # The metal-only change works on that database, and the second revision is judged the same way.
 # The project's checks run on both routed layouts, and the hand-off views of both are built and
 # read back. The one-buffer derivative and its second revision follow at 75 MHz alone.
-signoff: m4-run-names signoff-base signoff-eco signoff-m4 signoff-m4-eco handoff-all pictures
+
+# The generated tables name the run of each configuration. A release gives the names of its runs
+# in runs/ on the command line. Otherwise a run is named by the checked-out commit and the
+# configuration (abc1234-m4, for example).
+RUN_COMMIT := $(or $(shell git rev-parse --short=7 HEAD 2>/dev/null),unversioned)
+G90_BASE_RUN ?= $(RUN_COMMIT)-g90
+BASE_RUN ?= $(RUN_COMMIT)-base
+G90_ECO_RUN ?= $(RUN_COMMIT)-g90-eco
+ECO_RUN ?= $(RUN_COMMIT)-eco
+M4_RUN ?= $(RUN_COMMIT)-m4
+M4_ECO_RUN ?= $(RUN_COMMIT)-m4-eco
+
+signoff: signoff-base signoff-eco signoff-m4 signoff-m4-eco handoff-all pictures
 
 signoff-base: vectors build/design_g90.json flow-final
 	-signoff run $(SIGNOFF_G90) --only electrical
@@ -337,17 +349,11 @@ signoff-eco: eco-vectors build/eco/design_g90.json eco-flow eco-metal-bad eco-me
 		RAIL_RUN=$(ECO_RUN) RAIL_TABLE=doc/tables/eco_rail_current.rst
 
 # DERIVATIVE SIGN-OFF
-# The derivative's release runs, which its tables name, are given on the command line.
-M4_RUN ?=
-M4_ECO_RUN ?=
 M4_ECO_DEF = build/m4/eco/flow/results/sky130hd/roi_reducer_m4/base/6_final.def
-
-m4-run-names:
-	test -n "$(M4_RUN)" -a -n "$(M4_ECO_RUN)" || { echo "M4_RUN and M4_ECO_RUN must name the derivative's release runs"; exit 1; }
 
 # As the base: the layout to GDS, an electrical run for the repair round's extraction, the round,
 # the whole run, then the project's checks on the routed layout.
-signoff-m4: m4-run-names m4-vectors m4-flow-final
+signoff-m4: m4-vectors m4-flow-final
 	-signoff run signoff/roi_reducer_m4.toml --only electrical
 	$(MAKE) --no-print-directory m4-flow-eco
 	signoff run signoff/roi_reducer_m4.toml --record
@@ -359,7 +365,7 @@ signoff-m4: m4-run-names m4-vectors m4-flow-final
 	$(MAKE) --no-print-directory m4-capture-clocks m4-capture-clocks-bad
 
 # As the second revision of the base, on the derivative's routed database.
-signoff-m4-eco: m4-run-names m4-eco-vectors m4-eco-flow m4-eco-metal-bad m4-eco-metal-mend m4-eco-checks \
+signoff-m4-eco: m4-eco-vectors m4-eco-flow m4-eco-metal-bad m4-eco-metal-mend m4-eco-checks \
 		m4-eco-equiv
 	signoff run signoff/roi_reducer_m4_eco.toml --record
 	$(MAKE) --no-print-directory rails-table $(M4_VARS) RAIL_SIGNOFF=build/signoff/roi_reducer_m4_eco RAIL_DEF=$(M4_ECO_DEF) \
@@ -373,12 +379,7 @@ handoff-all:
 
 # Slack by mode and corner, IR drop by net, the met5 strap currents and the highest via4 current
 # of each revision at each grade, from its sign-off report and IR results, for the integration
-# notes, and the new enable path's slack from the second revision's sign-off timing. The RUN
-# variables name the runs in runs/ that they belong to.
-G90_BASE_RUN ?= R74
-BASE_RUN ?= R75
-G90_ECO_RUN ?= R76
-ECO_RUN ?= R77
+# notes, and the new enable path's slack from the second revision's sign-off timing.
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SIGNOFF_TABLES = \
 	roi_reducer_g90:g90_base:$(G90_BASE_RUN):base roi_reducer:base:$(BASE_RUN):base \
