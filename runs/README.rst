@@ -102,6 +102,12 @@ R93   release 1.6, ECO, 90 MHz           +0.084       0          +0.142     n/a 
 R94   release 1.6, ECO, 75 MHz           +2.306       0          +0.142     n/a        0      53,075     527,008
 R95   release 1.6, derivative            +1.420       0          +0.143     0 edges    0      45,408     480,186
 R96   release 1.6, derivative ECO        +1.420       0          +0.143     n/a        0      45,408     480,186
+R97   no run names, base, 90 MHz         +0.086       0          +0.142     18 edges   0      53,075     527,008
+R98   no run names, base, 75 MHz         +2.308       0          +0.142     18 edges   0      53,075     527,008
+R99   no run names, ECO, 90 MHz          +0.084       0          +0.142     n/a        0      53,075     527,008
+R100  no run names, ECO, 75 MHz          +2.306       0          +0.142     n/a        0      53,075     527,008
+R101  no run names, derivative           +1.420       0          +0.143     0 edges    0      45,408     480,186
+R102  no run names, derivative ECO       +1.420       0          +0.143     n/a        0      45,408     480,186
 ===== ================================== ============ ========== ========== ========== ====== ========== ===========
 
 R01 gives the 30-lane figures. Its area is the synthesized cell area without the macros. From R03 on, cells and
@@ -172,5 +178,7 @@ before and after the tree's hook took off the shift constants, timed with each r
 (runs/r88_stage_constants.rst). R89 is a trial of ``make signoff`` for release 1.6 that stopped in the base's
 metal-only stage, and R90 the stage's runs on R89's databases with its new choice of spares
 (runs/r89_trial_release.rst). R91 to R96 are release 1.6 from ``make signoff`` on a clean checkout of commit
-163962c (runs/r91_release.rst). The base's overflow counts the gcell edges that global routing's last incremental
+163962c (runs/r91_release.rst). R97 to R102 are ``make signoff`` with no arguments on a clean checkout of commit
+6467067, whose tables name them by commit and configuration, with release 1.6's layouts and figures
+(runs/r97_default_names.rst). The base's overflow counts the gcell edges that global routing's last incremental
 round left with more wires than free tracks (GRT-1288); detailed routing ended without a violation.
